@@ -36,3 +36,8 @@ stream = python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFOR
   klayout -zz -rd tech_file=$(5:.gds=.lyt) -rd in_def=$(1) -rd design_name=$(2) -rd cell_gds="$(4)" \
     -rd block_gds="$(6)" -rd allow_empty='fakeram.*' -rd out_file=$(5) \
     -r flow/common/stream.py > $(5:.gds=_stream.log) 2>&1 || { tail -20 $(5:.gds=_stream.log); rm -f $(5); false; }
+
+# $(call timer,THREADS): the router's session as the timer of the flat
+# cluster (both levels' netlists, the tiles' parasitics by read_spef -path),
+# where sta crashed on the final databases in mode func
+timer = laypnr -no_splash -threads $(1) -exit
