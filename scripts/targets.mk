@@ -3,6 +3,10 @@
 
 TARGETS_STAGE ?= place
 TARGETS_DIR := build/targets/$(TARGETS_STAGE)
+# The timer of the flat view comes with the tool commands
+ifndef TOOL_VERSIONS
+include tools/tools.mk
+endif
 TARGETS_THREADS := 2
 FLOW_HOME ?= /opt/orfs/flow
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -10,6 +14,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 TARGETS_ENV := TARGETS_STAGE=$(TARGETS_STAGE) TARGETS_OUT=$(TARGETS_DIR)
 TARGETS_OPENROAD := openroad -no_splash -threads $(TARGETS_THREADS) -exit
 TARGETS_STA := sta -no_splash -threads $(TARGETS_THREADS) -exit
+TARGETS_TIMER := $(call timer,$(TARGETS_THREADS))
 TARGETS_COMMON := scripts/targets/common.tcl flow/common/platform.tcl
 
 TARGETS_TILE := build/cgra_tile/$(TARGETS_STAGE)/cgra_tile
@@ -49,8 +54,13 @@ $(TARGETS_DIR)/timing/%.txt: $(TARGETS_SPEF) $(TARGETS_TILE).v $(TARGETS_CLUSTER
 	@mkdir -p $(@D)
 	@rm -f $@
 	@$(TARGETS_ENV) TARGETS_VIEW=$(word 1,$(subst _, ,$*)) TARGETS_MODE=$(word 2,$(subst _, ,$*)) \
-	  TARGETS_CORNER=$(word 3,$(subst _, ,$*)) $(TARGETS_STA) scripts/targets/timing.tcl > $(@:.txt=.log) 2>&1 \
+	  TARGETS_CORNER=$(word 3,$(subst _, ,$*)) $(TARGETS_TIMER) scripts/targets/timing.tcl > $(@:.txt=.log) 2>&1 \
 	  || { tail -5 $(@:.txt=.log); rm -f $@; false; }
+
+# The flat view takes its port references from the top view of its mode and
+# corner
+$(foreach mode,func shift,$(foreach corner,SS FF,\
+  $(eval $(TARGETS_DIR)/timing/flat_$(mode)_$(corner).txt: $(TARGETS_DIR)/timing/top_$(mode)_$(corner).txt)))
 
 check-flat-timing: $(TARGETS_TIMING) scripts/targets/timing_summary.tcl
 	@mkdir -p $(TARGETS_DIR)
@@ -89,4 +99,4 @@ ir-maps:
 
 # Every script on the layouts with faults, and the maps on voltages made by hand
 targets-faults:
-	scripts/targets/faults.sh
+	TARGETS_TIMER="$(TARGETS_TIMER)" scripts/targets/faults.sh

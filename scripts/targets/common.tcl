@@ -76,7 +76,13 @@ proc link_flat {corner} {
   read_liberty $::ram_lib
   read_verilog $::tile_netlist
   read_verilog $::cluster_netlist
-  link_design cgra_cluster
+  # The router's timer keeps the tile copies as hierarchy only when told,
+  # which read_spef -path needs
+  if {[info commands read_lef] ne ""} {
+    link_design -hier cgra_cluster
+  } else {
+    link_design cgra_cluster
+  }
 }
 
 # Parasitics of a level: extracted at the stage when the flow has written

@@ -17,14 +17,17 @@ export TARGETS_OUT=$out
 export TARGETS_SDC_DIR=$cases/faults/constraints
 openroad="openroad -no_splash -threads 2 -exit"
 sta="sta -no_splash -threads 2 -exit"
+# The timer of the flat view, as make passes it (TARGETS_TIMER)
+timer=${TARGETS_TIMER:?the timer of the flat view is not set; run make targets-faults}
 passed=0
 failed=0
 
-# Every check must fail, naming each expected fault
-for view in flat top; do
+# Every check must fail, naming each expected fault. The top view runs first,
+# since the flat view takes its port references from it.
+for view in top flat; do
   for mode in func shift; do
     for corner in SS FF; do
-      TARGETS_VIEW=$view TARGETS_MODE=$mode TARGETS_CORNER=$corner $sta scripts/targets/timing.tcl \
+      TARGETS_VIEW=$view TARGETS_MODE=$mode TARGETS_CORNER=$corner $timer scripts/targets/timing.tcl \
         > "$out/timing_${view}_${mode}_$corner.log" 2>&1 || echo "timing session $view $mode $corner failed"
     done
   done

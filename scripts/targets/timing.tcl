@@ -32,14 +32,93 @@ if {$view eq "flat"} {
 read_parasitics [expr {$view eq "flat"}]
 set tree [expr {![llength [clock_tree_faults clk]]}]
 set ::clock_tree_built $tree
-read_sdc $sdc
+
+# The SDC's text, with the port references of the flat view put in
+proc read_text {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# The top's constraints count the core ports from the register nearest the
+# mean clock arrival. In the top view, where the tiles are macros, that mean
+# is over the top's registers, as sign-off reads it. The flat view would put
+# every tile register into the mean as well, so it takes the top view's
+# register of the same mode and corner instead, and the ports keep the
+# budgets that sign-off judges.
+#
+# The NoC ports count from the clock's arrival at a tile's noc_clk pin. In the
+# flat view that pin is a module pin, at which the timer times no clock, so
+# the flat view counts from the leaf pin that it drives inside the tile: the
+# input of the NoC tree's root buffer. A module pin that drives no single
+# leaf pin stops the run.
+proc leaf_clock_pin {name} {
+  set net [get_nets -quiet $name]
+  set leaves {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+      lappend leaves $pin
+    }
+  }
+  if {[llength $leaves] != 1} {
+    error "$name drives [llength $leaves] leaf pins, not one"
+  }
+  return [lindex $leaves 0]
+}
+
+set text [read_text $sdc]
+set means [regexp -all -inline {set (\w+) \[at_mean_arrival (\w+)\]} $text]
+set references {}
+if {$view eq "flat"} {
+  set top_report $out/timing/top_${mode}_$corner.txt
+  need_file $report inputs $top_report
+  foreach line [split [read_text $top_report] \n] {
+    if {[regexp {^reference (\w+) (\w+) (\S+)$} $line -> name clock pin]} {
+      dict set references $name [list $clock $pin]
+    }
+  }
+  set count 0
+  foreach {match name clock} $means {
+    if {![dict exists $references $name]} {
+      error "$top_report gives no reference for $name"
+    }
+    lassign [dict get $references $name] clock pin
+    set words "-clock $clock"
+    if {$pin ne "none"} {
+      append words " -reference_pin \[get_pins {$pin}\]"
+    }
+    set text [string map [list $match "set $name \[list $words\]"] $text]
+    incr count
+  }
+  set leaves [regsub -all {\[get_pins \$tile/noc_clk\]} $text {[leaf_clock_pin $tile/noc_clk]} text]
+  set flat_sdc $out/timing/cgra_cluster.$mode.flat.sdc
+  set channel [open $flat_sdc w]
+  puts -nonewline $channel $text
+  close $channel
+  set sdc_note "$sdc with $count port references from the top view and $leaves tile clock pins taken to their leaf pins"
+  read_sdc $flat_sdc
+} else {
+  set sdc_note $sdc
+  read_sdc $sdc
+}
 if {$tree} {
   set_propagated_clock [all_clocks]
 }
 
 # Figures
-set lines [list "view $view" "mode $mode" "corner $corner" "parasitics $parasitics_label" \
+set lines [list "view $view" "mode $mode" "corner $corner" "constraints $sdc_note" "parasitics $parasitics_label" \
   "clocks [expr {$tree ? {propagated} : {ideal}}]"]
+
+# The register that each port reference of the top view names
+if {$view eq "top"} {
+  foreach {match name clock} $means {
+    set words [set ::$name]
+    set at [lsearch -exact $words -reference_pin]
+    set pin [expr {$at < 0 ? "none" : [get_full_name [lindex $words $at+1]]}]
+    lappend lines "reference $name [lindex $words 1] $pin"
+  }
+}
 
 proc where {pin} {
   if {[regexp {^(u_tile_r\d_c\d)/} [get_full_name $pin] -> tile]} {

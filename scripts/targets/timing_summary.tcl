@@ -23,19 +23,21 @@ proc load {file} {
   close $channel
   set figures [dict create]
   foreach line $lines {
-    if {[regexp {^(view|mode|corner|parasitics|clocks) (.+)$} $line -> key value]} {
+    if {[regexp {^(view|mode|corner|constraints|parasitics|clocks) (.+)$} $line -> key value]} {
       dict set figures $key $value
     } elseif {[regexp {^(setup|hold) (-?[\d.]+) (-?[\d.]+) (\d+)$} $line -> check worst total count]} {
       dict set figures $check [list $worst $total $count]
     } elseif {[regexp {^(setup|hold)_(top|in_tile|into_tile|out_of_tile|tile_to_tile) (\d+)$} $line -> check kind count]} {
       dict set figures $check,$kind $count
+    } elseif {[regexp {^reference (\w+) (\w+) (\S+)$} $line -> name clock pin]} {
+      dict set figures reference,$name "$clock $pin"
     } elseif {[regexp {^(setup|hold)_path (-?[\d.]+) (\S+) (\S+)$} $line -> check slack from to]} {
       dict set figures $check,path "$from to $to"
     } else {
       return [list {} "unparsed line '$line' in $file"]
     }
   }
-  foreach key {view mode corner parasitics clocks setup hold} {
+  foreach key {view mode corner constraints parasitics clocks setup hold} {
     if {![dict exists $figures $key]} {
       return [list {} "no $key in $file"]
     }
@@ -77,7 +79,7 @@ foreach mode {func shift} {
       verdict timing/$mode/$corner/$check [expr {$worst >= 0}] $text
       lappend table [format "%-6s %-3s %-6s %9.1f %9.1f %9.1f %6d" $mode $corner $check $worst $own [expr {$worst - $own}] $count]
     }
-    lappend notes "$mode $corner: parasitics [dict get $flat parasitics], clocks [dict get $flat clocks]"
+    lappend notes "$mode $corner: constraints [dict get $flat constraints], parasitics [dict get $flat parasitics], clocks [dict get $flat clocks]"
   }
 }
 
