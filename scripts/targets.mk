@@ -70,7 +70,7 @@ check-flat-timing: $(TARGETS_TIMING) scripts/targets/timing_summary.tcl
 check-clock-tree: $(TARGETS_SPEF) $(TARGETS_TILE).v $(TARGETS_CLUSTER).v
 	@mkdir -p $(TARGETS_DIR)
 	@status=0; for corner in SS FF; do \
-	  $(call target_check,$(TARGETS_ENV) TARGETS_CORNER=$$corner $(TARGETS_STA) scripts/targets/clock_tree.tcl,$(TARGETS_DIR)/clock_tree_$$corner.log) \
+	  $(call target_check,$(TARGETS_ENV) TARGETS_CORNER=$$corner $(TARGETS_TIMER) scripts/targets/clock_tree.tcl,$(TARGETS_DIR)/clock_tree_$$corner.log) \
 	    || status=1; \
 	done; exit $$status
 

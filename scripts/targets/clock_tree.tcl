@@ -1,4 +1,5 @@
-# Clock insertion and skew over the whole cluster at one corner: sta -exit
+# Clock insertion and skew over the whole cluster at one corner, in the
+# timer of the flat view
 
 source scripts/targets/common.tcl
 
@@ -27,7 +28,7 @@ if {[llength $faults]} {
 }
 
 set ::clock_tree_built 1
-read_sdc $sdc
+note "constraints [read_flat_sdc $sdc $out/clock_tree_$corner.sdc {}]"
 set_propagated_clock [all_clocks]
 
 # Latency of a register is the mean of its early and late arrival, as the

@@ -151,3 +151,57 @@ proc clock_tree_faults {port} {
   }
   return $faults
 }
+
+# A file's text
+proc read_text {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+# The top's constraints count the NoC ports from the clock's arrival at a
+# tile's noc_clk pin. In the flat view that pin is a module pin, at which the
+# timer times no clock, so the flat view counts from the leaf pin that it
+# drives inside the tile: the input of the NoC tree's root buffer. A module
+# pin that drives no single leaf pin stops the run.
+proc leaf_clock_pin {name} {
+  set net [get_nets -quiet $name]
+  set leaves {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
+      lappend leaves $pin
+    }
+  }
+  if {[llength $leaves] != 1} {
+    error "$name drives [llength $leaves] leaf pins, not one"
+  }
+  return [lindex $leaves 0]
+}
+
+# Reads the top's SDC in the flat view, from a copy written to FILE in which
+# each tile clock pin is taken to its leaf pin and each port reference named
+# in REFERENCES ({variable {clock pin}}, pin "none" for no reference pin)
+# replaces the SDC's at_mean_arrival call. Returns what was changed.
+proc read_flat_sdc {sdc file references} {
+  set text [read_text $sdc]
+  set count 0
+  foreach {match name clock} [regexp -all -inline {set (\w+) \[at_mean_arrival (\w+)\]} $text] {
+    if {![dict exists $references $name]} {
+      continue
+    }
+    lassign [dict get $references $name] clock pin
+    set words "-clock $clock"
+    if {$pin ne "none"} {
+      append words " -reference_pin \[get_pins {$pin}\]"
+    }
+    set text [string map [list $match "set $name \[list $words\]"] $text]
+    incr count
+  }
+  set leaves [regsub -all {\[get_pins \$tile/noc_clk\]} $text {[leaf_clock_pin $tile/noc_clk]} text]
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+  read_sdc $file
+  return "$sdc with $count port references from the top view and $leaves tile clock pins taken to their leaf pins"
+}

@@ -34,8 +34,8 @@ for view in top flat; do
 done
 checks=(
   "timing|tclsh scripts/targets/timing_summary.tcl"
-  "clock_SS|env TARGETS_CORNER=SS $sta scripts/targets/clock_tree.tcl"
-  "clock_FF|env TARGETS_CORNER=FF $sta scripts/targets/clock_tree.tcl"
+  "clock_SS|env TARGETS_CORNER=SS $timer scripts/targets/clock_tree.tcl"
+  "clock_FF|env TARGETS_CORNER=FF $timer scripts/targets/clock_tree.tcl"
   "gating|$openroad scripts/targets/gating.tcl"
   "threshold|env TARGETS_FULL_LOAD_MW=$(cat $cases/faults/full_load_mw) $sta scripts/targets/threshold.tcl"
   "channels|$openroad scripts/targets/channels.tcl"

@@ -33,40 +33,13 @@ read_parasitics [expr {$view eq "flat"}]
 set tree [expr {![llength [clock_tree_faults clk]]}]
 set ::clock_tree_built $tree
 
-# The SDC's text, with the port references of the flat view put in
-proc read_text {file} {
-  set channel [open $file]
-  set text [read $channel]
-  close $channel
-  return $text
-}
-
 # The top's constraints count the core ports from the register nearest the
 # mean clock arrival. In the top view, where the tiles are macros, that mean
 # is over the top's registers, as sign-off reads it. The flat view would put
 # every tile register into the mean as well, so it takes the top view's
 # register of the same mode and corner instead, and the ports keep the
-# budgets that sign-off judges.
-#
-# The NoC ports count from the clock's arrival at a tile's noc_clk pin. In the
-# flat view that pin is a module pin, at which the timer times no clock, so
-# the flat view counts from the leaf pin that it drives inside the tile: the
-# input of the NoC tree's root buffer. A module pin that drives no single
-# leaf pin stops the run.
-proc leaf_clock_pin {name} {
-  set net [get_nets -quiet $name]
-  set leaves {}
-  foreach pin [get_pins -quiet -of_objects $net] {
-    if {![get_property $pin is_hierarchical] && [get_property $pin direction] eq "input"} {
-      lappend leaves $pin
-    }
-  }
-  if {[llength $leaves] != 1} {
-    error "$name drives [llength $leaves] leaf pins, not one"
-  }
-  return [lindex $leaves 0]
-}
-
+# budgets that sign-off judges. The NoC ports count from the tiles' clock
+# pins (read_flat_sdc in common.tcl).
 set text [read_text $sdc]
 set means [regexp -all -inline {set (\w+) \[at_mean_arrival (\w+)\]} $text]
 set references {}
@@ -78,26 +51,12 @@ if {$view eq "flat"} {
       dict set references $name [list $clock $pin]
     }
   }
-  set count 0
   foreach {match name clock} $means {
     if {![dict exists $references $name]} {
       error "$top_report gives no reference for $name"
     }
-    lassign [dict get $references $name] clock pin
-    set words "-clock $clock"
-    if {$pin ne "none"} {
-      append words " -reference_pin \[get_pins {$pin}\]"
-    }
-    set text [string map [list $match "set $name \[list $words\]"] $text]
-    incr count
   }
-  set leaves [regsub -all {\[get_pins \$tile/noc_clk\]} $text {[leaf_clock_pin $tile/noc_clk]} text]
-  set flat_sdc $out/timing/cgra_cluster.$mode.flat.sdc
-  set channel [open $flat_sdc w]
-  puts -nonewline $channel $text
-  close $channel
-  set sdc_note "$sdc with $count port references from the top view and $leaves tile clock pins taken to their leaf pins"
-  read_sdc $flat_sdc
+  set sdc_note [read_flat_sdc $sdc $out/timing/cgra_cluster.$mode.flat.sdc $references]
 } else {
   set sdc_note $sdc
   read_sdc $sdc
