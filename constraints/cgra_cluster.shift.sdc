@@ -43,13 +43,49 @@ set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # NoC ports, with chains 4 and 9 through the tiles' NoC registers
-set noc [at_mean_arrival scan_noc_clk]
-set noc_inputs [get_ports {noc_in noc_rst_n scan_in[4] scan_in[9]}]
-set noc_outputs [get_ports {noc_out scan_out[4] scan_out[9]}]
-set_input_delay {*}$noc -max 4000 $noc_inputs
-set_input_delay {*}$noc -min 0 $noc_inputs
-set_output_delay {*}$noc -max 4000 $noc_outputs
-set_output_delay {*}$noc -min 0 $noc_outputs
+# Every NoC register sits inside a tile, where the helper does not look, so a
+# NoC port counts from the clock's arrival at the noc_clk pin of the tile that
+# it enters or leaves, as in functional mode. Before the tree that is the
+# clock edge itself.
+proc noc_clock {tile} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    return [list -clock scan_noc_clk -reference_pin [get_pins $tile/noc_clk]]
+  }
+  return [list -clock scan_noc_clk]
+}
+
+proc bits {name low count} {
+  set names {}
+  for {set bit $low} {$bit < $low + $count} {incr bit} {
+    lappend names "$name\[$bit\]"
+  }
+  return [get_ports $names]
+}
+
+for {set column 0} {$column < 4} {incr column} {
+  set into [noc_clock u_tile_r0_c$column]
+  set from [noc_clock u_tile_r1_c$column]
+  set slice_in [bits noc_in [expr {144 * $column}] 144]
+  set slice_out [bits noc_out [expr {144 * $column}] 144]
+  set_input_delay {*}$into -max 4000 $slice_in
+  set_input_delay {*}$into -min 0 $slice_in
+  set_output_delay {*}$from -max 4000 $slice_out
+  set_output_delay {*}$from -min 0 $slice_out
+}
+
+# noc_rst_n enters every tile and counts from the first one on its way.
+set into [noc_clock u_tile_r0_c0]
+set_input_delay {*}$into -max 4000 [get_ports noc_rst_n]
+set_input_delay {*}$into -min 0 [get_ports noc_rst_n]
+
+foreach {chain first last} {4 u_tile_r0_c0 u_tile_r0_c3 9 u_tile_r1_c0 u_tile_r1_c3} {
+  set into [noc_clock $first]
+  set from [noc_clock $last]
+  set_input_delay {*}$into -max 4000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$into -min 0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$from -max 4000 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$from -min 0 [get_ports "scan_out\[$chain\]"]
+}
 
 # Asynchronous reset
 # The tester holds rst_n high while shifting, but it still gates s_axis_tready
