@@ -252,7 +252,10 @@ clean:
 SCRIPT_CHECKS := check-scan-shift check-four-state check-mbist-netlist power-runs \
   check-targets ir-maps targets-faults
 
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff: tile cluster
-	signoff run signoff/cgra_tile.toml -j 2
-	signoff run signoff/cgra_cluster.toml -j 2
+	signoff run signoff/cgra_tile.toml -j 2 $(SIGNOFF_ARGS)
+	signoff run signoff/cgra_cluster.toml -j 2 $(SIGNOFF_ARGS)
 	$(MAKE) TARGETS_STAGE=final $(SCRIPT_CHECKS)
