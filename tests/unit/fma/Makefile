@@ -20,6 +20,7 @@ $(VECTORS): gen_vectors.py $(ROOT)/model/cgra_fp.py
 	python3 gen_vectors.py --seed $(SEED) --scale $(SCALE) $@
 
 $(BUILD)/obj/Vtb_cgra_fma: $(SOURCES)
+	mkdir -p $(BUILD)
 	verilator --binary --timing -j 2 -Mdir $(BUILD)/obj --top-module tb_cgra_fma $(SOURCES)
 
 clean:
