@@ -364,8 +364,10 @@ Resets
 ``rst_n`` is synchronised by two registers and then reaches every tile
 through one top register and one pin register. It clears the ingress, the
 sequencer (every slot becomes empty, no slot is active), the egress buffer, the
-BIST controller, the status flags and every PE's pipeline, slots and
-accumulators. It does not clear the library SRAMs and does not touch the NoC.
+BIST controller, the status flags, every PE's pipeline and accumulator and the
+valid bit of every slot. A slot's configuration and shadow accumulator keep their values
+until the slot is loaded again, and no slot can be swapped to before that.
+It does not clear the library SRAMs and does not touch the NoC.
 
 ``rst_n`` must stay low for at least 6 ``clk`` cycles: two for the
 synchroniser, one each for the top and pin registers, one edge with every
