@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
-"""Play every testbench run that design.json (or the file given) lists, in the simulator."""
+"""Play every testbench run that design.json (or the file given) lists, in the simulator.
+
+Each --define NAME compiles the bench with that macro."""
 
 import json
 import subprocess
@@ -10,18 +12,25 @@ ROOT = Path(__file__).resolve().parent.parent
 
 
 def main():
-    path = Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "design.json"
+    arguments = sys.argv[1:]
+    macros = []
+    while "--define" in arguments:
+        at = arguments.index("--define")
+        macros.append(arguments[at + 1])
+        del arguments[at:at + 2]
+    path = Path(arguments[0]) if arguments else ROOT / "design.json"
     design = json.loads(path.read_text())
     bench = design["bench"]
-    out = ROOT / "build" / "test" / "bench"
+    out = ROOT / "build" / "test" / "bench" / "_".join([path.stem, *macros])
     out.mkdir(parents=True, exist_ok=True)
     passed = failed = 0
 
     for plusargs in bench["plusargs"]:
         name = plusargs.replace("+", "").replace(" ", ",")
         log = out / f"{name}.log"
+        defines = [f"+define+{name}" for name in bench.get("defines", []) + macros]
         command = [str(ROOT / "tools" / "sim.sh"), "--top", bench["top"], "--log", str(log),
-                   "-f", "tb/bench.f", *plusargs.split()]
+                   *defines, "-f", "tb/bench.f", *plusargs.split()]
         result = subprocess.run(command, cwd=ROOT)
         lines = log.read_text(errors="replace").splitlines() if log.exists() else []
         verdicts = [line for line in lines if line.startswith("BENCH ")]

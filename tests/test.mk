@@ -13,8 +13,11 @@ test-cases:
 test-fma:
 	$(MAKE) -C tests/unit/fma run
 
+# Every run again with the check at every tile's pins, which sign-off's bench
+# may not hold
 test-bench:
 	python3 tests/run_bench.py
+	python3 tests/run_bench.py --define TILE_NOC_PINS
 
 # The runner must report a run that fails
 test-bench-bad:
