@@ -22,6 +22,7 @@ C5    cluster  eco, GDS     +95.9 / -125.7            n/a            +11.9 / +29
 C7    cluster  eco, GDS     +152.4 / +3.0             0              +8.7 / +81.6    0          0     44,578, 66.2%        `cluster_ports_and_grid`_
 C8    cluster  eco, GDS     +130.6 / +4.1             0              +10.6 / +81.1   0          0     44,566, 66.2%        `cluster_signoff_2`_
 T6    tile     sign-off     +30.8 / +88.0             0              +7.0 / +13.7    0          0     3,620, 72.3%         `tile_signoff_3`_
+C9    cluster  eco, GDS     +194.8 / +44.4            0              +9.9 / +9.7     0          0     44,188, 65.6%        `cluster_shift_noc`_
 ===== ======== ============ ========================= ============== ============== ========== ===== ==================== ====================
 
 .. _tile_tree: tile_tree.rst
@@ -37,13 +38,17 @@ T6    tile     sign-off     +30.8 / +88.0             0              +7.0 / +13.
 .. _cluster_ports_and_grid: cluster_ports_and_grid.rst
 .. _cluster_signoff_1: cluster_signoff_1.rst
 .. _cluster_signoff_2: cluster_signoff_2.rst
+.. _cluster_shift_noc: cluster_shift_noc.rst
+.. _release_1: release_1.rst
 
 T5 and C5 are the first runs with the tile's M6 straps centred (see the
-tile's sign-off record), built by ``make all`` in the working tree and again
-in a fresh clone (4 minutes with four threads, the same figures and GDS but
-for its date). Overflow is 0 where global routing ends with free tracks on
-every edge that the adjusted capacity exceeds. The cluster's area counts the
-tiles and SRAMs. Both levels are signed off on runs T5 and C8, and the
-first whole run of the cluster, on C7, is in `cluster_signoff_1`_. T3 was
-timed on pin loads alone (see its record), so its slack is not that of the
-layout. The pictures of both final levels are in ``pictures/``.
+tile's sign-off record). Overflow is 0 where global routing ends with free
+tracks on every edge that the adjusted capacity exceeds. The cluster's area
+counts the tiles and SRAMs. T3 was timed on pin loads alone (see its
+record), so its slack is not that of the layout.
+
+The released layouts are T6 and C9. ``make signoff`` rebuilt both from a
+clean checkout with the same final reports and signed both off
+(`release_1`_); earlier whole runs of the cluster are in
+`cluster_signoff_1`_ (C7) and `cluster_signoff_2`_ (C8). The pictures of
+both final levels and the drop maps of that run are in ``pictures/``.
