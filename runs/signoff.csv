@@ -2,19 +2,19 @@ name,figure,value
 cgra_cluster,bench_fma_per_cycle,32
 cgra_cluster,bench_window_end_ns,828.125
 cgra_cluster,bench_window_start_ns,79.375
-cgra_cluster,cell_area_um2,1896.41
+cgra_cluster,cell_area_um2,1518.17
 cgra_cluster,core_area_um2,67340.4
 cgra_cluster,die_area_um2,68546.2
 cgra_cluster,excepted_endpoints,12
 cgra_cluster,exceptions,6
-cgra_cluster,hold_slack_ns,0.001704
+cgra_cluster,hold_slack_ns,0.006772
 cgra_cluster,max_delays_ns,11.25
 cgra_cluster,period_ns,1.25
-cgra_cluster,power_mw,49.6151
-cgra_cluster,setup_slack_ns,0.004215
+cgra_cluster,power_mw,48.1259
+cgra_cluster,setup_slack_ns,0.045271
 cgra_cluster,synth_cells,4266
 cgra_cluster,timed_endpoints,16578
-cgra_cluster,wire_length_um,137527
+cgra_cluster,wire_length_um,139681
 cgra_tile,bench_fma_per_cycle,32
 cgra_tile,bench_window_end_ns,828.125
 cgra_tile,bench_window_start_ns,79.375

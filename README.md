@@ -12,55 +12,63 @@ crosses the cluster with one register in every tile.
 
 ## Status
 
-Both levels sign off. The whole runs of the tile (run T6, record
-[runs/tile_signoff_3.rst](runs/tile_signoff_3.rst)) and of the cluster (run
-C8, record [runs/cluster_signoff_2.rst](runs/cluster_signoff_2.rst)) give
-SIGNOFF PASS on the frozen RTL (commit `03e00b1`), and their figures are in
-[runs/signoff.csv](runs/signoff.csv). Both levels are routed to GDS at full
-size (tile 71.82 um square, 5,158 um2; cluster 380.05 by 180.36 um, 68,546
-um2, with eight tiles and two SRAMs). The cluster's margins are small (setup
-+4.2 ps at SS, shift hold +1.7 ps at FF), so any later change must be judged
-by a sign-off run.
+Both levels are signed off. `make signoff`, run from a clean checkout of
+commit `ccb82aa`, rebuilt both levels from the RTL to GDS, gave SIGNOFF PASS
+on the tile and then on the cluster, and passed every check of the project's
+own (record [runs/release_1.rst](runs/release_1.rst), figures in
+[runs/signoff.csv](runs/signoff.csv)). The released layouts are runs T6
+(tile) and C9 (cluster) on the frozen RTL (commit `03e00b1`). The tile is
+71.82 um square (5,158 um2) and the cluster 380.05 by 180.36 um (68,546
+um2), with eight tiles and two SRAMs. [signoff/pending](signoff/pending) has
+no open item.
 
-One of the project's own checks is open, in
-[signoff/pending](signoff/pending): the flat timing script crashed in the
-timer in mode `func` on the final databases, so flat functional timing across
-the hierarchy is not measured on the final layout. Mode `shift` and each
-level's own timing ran. `make signoff` has not been run end to end from a
-clean checkout; its parts ran separately.
+The clone stood outside the project's folder, so sign-off's `lock` check had
+no lock to read there; it passed in the working tree on the same files.
+Later commits change only the testbench, the test scripts, CI and the
+documents, and the function checks ran again on them (see the record).
+
+Known weaknesses: five tile mutants and two cluster mutants survive in
+sign-off's draw, each argued unreachable at the ports in
+[tb/README.rst](tb/README.rst) and none proved; a sixth (a NoC payload bit)
+is caught only by the tile-pin check of `make test`, which sign-off's bench
+may not hold. The SRAM figures rest on the kit's typical-only view. The
+tile's `rtl` check rests on random cycles for 17 of its 12,559 compare
+points. The worst hold is +6.6 ps in the tile and +6.8 ps at the top, so
+any later change must be judged by a sign-off run.
 
 Records of every run are in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures at SS (0.63 V, 100 C) unless stated. "Sign-off" is the `signoff`
-command; "own" is one of the project's scripts under `scripts/`.
+Figures at SS (0.63 V, 100 C) unless stated, all from the release run
+(record `release_1`, commit `ccb82aa`, layouts T6 and C9). "Sign-off" is the
+`signoff` command; "own" is one of the project's scripts under `scripts/`.
 
 | Target | Limit | Tile | Cluster | Source |
 |---|---|---|---|---|
-| Core clock | 1.25 ns, setup slack >= 0 | +47.4 ps | +4.2 ps | sign-off T6 and C8 |
-| NoC clock | 1.0 ns | met | met | same runs |
-| Hold at FF | >= 0 | +6.6 ps | +10.3 ps func, +1.7 ps shift | sign-off T6 and C8 |
-| Port budgets | 450 / 550 ps core, 500 / 450 ps NoC | 50% / 65% split | passes `sdc` | sign-off T6 and C8 |
-| Core insertion | <= 600 ps | 190 ps mean | 510 ps worst flat | sign-off T6; own, final databases of 23:18 |
-| Core skew | <= 100 ps | 31 ps | 59.4 ps (SS), 77.4 ps (FF) flat | same |
+| Core clock | 1.25 ns, setup slack >= 0 | +47.4 ps | +45.3 ps | sign-off |
+| NoC clock | 1.0 ns | met | met | sign-off |
+| Hold at FF | >= 0 | +6.6 ps | +6.8 ps (func and shift) | sign-off |
+| Flat timing across both levels | setup and hold >= 0 | | +36.3 ps setup SS, +6.9 ps hold FF | own |
+| Port budgets | 450 / 550 ps core, 500 / 450 ps NoC | 50% / 65% split | passes `sdc` | sign-off |
+| Core insertion | <= 600 ps | 190 ps mean | 524.3 ps (SS), 300.9 ps (FF) flat | sign-off (tile); own (cluster) |
+| Core skew | <= 100 ps | 31.0 ps | 79.3 ps (SS), 63.4 ps (FF) flat | same |
 | Throughput | 32 FMA per cycle | | 32.0 | bench `full_load`, sign-off `goals` |
-| Idle standard-cell power | <= 15% of full load | | 5.9% (2.49 of 42.3 mW) | own, routed netlists, commit `f6432fa` |
-| Four tiles without context | <= 58% of full load | | 54.6% | same |
-| NoC idle in the power runs | 0 toggles | | 0 | same |
+| Idle standard-cell power | <= 15% of full load | | 5.9% (2.49 of 42.2 mW) | own, routed netlists |
+| Four tiles without context | <= 58% of full load | | 54.7% | own, routed netlists |
+| NoC idle in the power runs | 0 toggles | | 0 | own |
 | Flops behind a clock gate | >= 92% | | 99.62% | own, final netlists |
-| SLVT cells | <= 35% | | 4.8% | own, final netlists |
-| Leakage | <= 5% of full load | | 2.88% | own, final netlists |
-| Static drop at `peak` | 0.4% tile, 2.0% top | 0.33% | 0.82% | sign-off T6 and C8 |
-| Channels between tiles | <= 12 um, no cells | | 10.16 um, empty | own, final DEF |
+| SLVT cells | <= 35% | | 4.7% | own, final netlists |
+| Leakage | <= 5% of full load | | 2.82% | own, final netlists |
+| Static drop at `peak` | 0.4% tile, 2.0% top | 0.33% | 0.82% | sign-off; maps in `runs/pictures` |
+| Channels between tiles | <= 12 um, no cells | | 10.164 um, empty | own, final DEF |
 | Tile utilization at floorplan | 56% | 55.7% | | own |
-| Mutants | 26 of 30, 14 of 20 | 26, 18 | 29, 19 | sign-off `--only mutants` |
-| Coverage | 90% lines and branches | | 99.4% / 99.0% | sign-off `--only coverage` |
+| Mutants | 26 of 30, 14 of 20 | 26, 18 | 29, 19 | sign-off |
+| Coverage | 90% lines and branches | 99.3% / 99.3% | 99.4% / 99.0% | sign-off |
 
 The SRAM figures rest on the kit's typical-only fakeram view, so the power,
 drop and SRAM timing figures are estimates. The power ratios leave the SRAMs'
-own power out, as the budgets are on standard-cell power (with them they read
-15.1% and 59.1%).
+own power out, as the budgets are on standard-cell power.
 
 ## Test
 
