@@ -44,7 +44,7 @@ CLUSTER_LEVEL := DESIGN=cgra_cluster BUILD_DIR=$(CLUSTER) SDC_FILE=$(CLUSTER_SDC
 # has no build folder
 $(shell mkdir -p build)
 
-.PHONY: all signoff tile cluster tile-synth tile-floorplan tile-place tile-abstract tile-equiv \
+.PHONY: all signoff handoff tile cluster tile-synth tile-floorplan tile-place tile-abstract tile-equiv \
   tile-cts tile-grt tile-route tile-final tile-gds \
   cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-final \
   cluster-gds pictures clean FORCE
@@ -245,6 +245,32 @@ $(CLUSTER)/place/cgra_cluster.png: $(CLUSTER)/place/cgra_cluster.odb flow/common
 
 clean:
 	rm -rf $(TILE) $(CLUSTER)
+
+# Hand-off of the cluster: its views, one corner a session from constraints
+# without the driving cells, and the final layout, netlists and parasitics of
+# both levels
+CLUSTER_VIEWS := $(CLUSTER)/abstract/cgra_cluster.lef $(foreach corner,SS TT FF,$(CLUSTER)/abstract/cgra_cluster_$(corner).lib)
+HANDOFF := build/handoff
+
+$(CLUSTER)/abstract/inputs.sha: $(CLUSTER)/final/cgra_cluster.odb $(CLUSTER_SDC) flow/cluster/abstract.tcl $(COMMON_FLOW) \
+  $(TILE_LIB) $(TILE)/abstract/cgra_tile_FF.lib $(TILE)/abstract/cgra_tile_TT.lib FORCE
+	$(call stamp,$(CLUSTER_LEVEL))
+
+$(CLUSTER)/abstract/views.sdc: $(CLUSTER)/abstract/inputs.sha
+	grep -v set_driving_cell $(CLUSTER_SDC) > $@
+
+$(CLUSTER)/abstract/cgra_cluster.lef $(CLUSTER)/abstract/cgra_cluster_SS.lib &: $(CLUSTER)/abstract/views.sdc
+	$(CLUSTER_LEVEL) SDC_FILE=$< CORNER=SS $(call route,flow/cluster/abstract.tcl,$(CLUSTER)/abstract/abstract_SS.log)
+
+$(CLUSTER)/abstract/cgra_cluster_%.lib: $(CLUSTER)/abstract/views.sdc
+	$(CLUSTER_LEVEL) SDC_FILE=$< CORNER=$* $(call route,flow/cluster/abstract.tcl,$(CLUSTER)/abstract/abstract_$*.log)
+
+handoff: $(CLUSTER)/final/cgra_cluster.gds $(CLUSTER_VIEWS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(CLUSTER)/final/cgra_cluster.gds $(CLUSTER_VIEWS) $(CLUSTER)/final/cgra_cluster.v $(CLUSTER)/final/cgra_cluster.spef \
+	  $(TILE)/final/cgra_tile.v $(TILE)/final/cgra_tile.spef $(CLUSTER_SDCS) $(HANDOFF)/
+	cd $(HANDOFF) && sha256sum * > SHA256SUMS
 
 # Whole sign-off: both levels to GDS, the tile's run, which the cluster's
 # levels check reads under build/signoff, the cluster's run, then the checks

@@ -1,9 +1,11 @@
 Integration notes
 =================
 
-The cluster is delivered as a hard macro with its GDS, LEF, Liberty views,
-netlist, SPEF and SDC, built by ``make handoff``. This page lists what the
-chip must provide around it.
+The cluster is delivered as a hard macro, and ``make handoff`` collects it in
+``build/handoff``: the GDS with the tiles merged, the abstract LEF, timing
+models at SS, TT and FF (each written in a session of its own corner), the
+final netlists and SPEF of the cluster and of the tile, the two SDCs and a
+SHA256SUMS file. This page lists what the chip must provide around it.
 
 Clocks and resets
 -----------------
@@ -23,11 +25,15 @@ both clock ports carry the 100 MHz shift clocks and ``scan_en`` is high.
 Port timing
 -----------
 
-The macro's port budgets count from the mean clock arrival at its port
-registers. Core-clock inputs may arrive up to 450 ps after the clock edge and
-core-clock outputs are valid 550 ps before the next edge. NoC inputs may
-arrive 500 ps after the edge, and NoC outputs are valid 450 ps before the next
-one. Every port is timed with a BUFx4 driver and a 5 fF load.
+The core ports count from the mean clock arrival at the top's registers.
+Core-clock inputs may arrive up to 450 ps after that edge and core-clock
+outputs are valid 550 ps before the next one. Every NoC register sits in a
+tile, so a NoC port counts from the clock's arrival at the ``noc_clk`` pin of
+the tile that it enters or leaves, in functional and in shift mode. NoC
+inputs may arrive 500 ps after that edge, and NoC outputs are valid 450 ps
+before the next one. Every port is timed with a BUFx4 driver and a 5 fF load.
+The timing models carry these references, so the chip's timer sees them as
+delays from the ``clk`` and ``noc_clk`` pins.
 
 Placement at the chip
 ---------------------
@@ -41,10 +47,11 @@ Power
 -----
 
 The cluster's grid ends on M9 and is meant to be fed by a bump array at 50 um
-pitch with VDD and VSS alternating. The static IR drop of the cluster is
-0.4% in the tile and 2.0% at the top at ``peak`` power, which leaves the chip's
-own grid nothing: the 3% limit at 1.25 times ``peak`` power is used up inside
-the macro.
+pitch with VDD and VSS alternating. The static IR drop budget inside the
+macro is 0.4% in the tile and 2.0% at the top at ``peak`` power, which uses
+up the 3% limit at 1.25 times ``peak`` power and leaves the chip's own grid
+nothing. The release run measured 0.33% and 0.82%, measured from ideal
+supplies on the macro's M9 pins.
 
 Memory test
 -----------

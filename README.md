@@ -88,7 +88,9 @@ checks.
 
 `make all` builds both levels to GDS, and `make signoff` rebuilds everything
 from a clean checkout and runs the sign-off of the tile, then the cluster, then
-the project's own checks. Results go to `build/`, which should be a link to a
+the project's own checks. `make handoff` collects the cluster's GDS, abstract,
+timing models at three corners, netlists, parasitics and constraints in
+`build/handoff` (see [doc/integration.rst](doc/integration.rst)). Results go to `build/`, which should be a link to a
 folder of your own outside the checkout. The tools behind each step, their
 versions and their notes are in [tools/README.rst](tools/README.rst).
 
