@@ -421,7 +421,8 @@ proc check_layers {flow} {
 }
 
 # Tile: square outline at the planned utilization, pins facing their
-# neighbours
+# neighbours. The utilization counts each flop as the scan flop that the
+# floorplan puts in its place.
 proc netlist_area {netlist} {
   set channel [open $netlist]
   set text [read $channel]
@@ -430,6 +431,7 @@ proc netlist_area {netlist} {
   set cells 0
   set db [ord::get_db]
   foreach {line master} [regexp -all -inline -line {^\s*([A-Za-z]\w*)\s+\S+\s*\(} $text] {
+    regsub {^DFFHQNx(\d)_} $master {SDFHx\1_} master
     set found [$db findMaster $master]
     if {$found eq "NULL"} {
       continue
@@ -457,7 +459,7 @@ proc check_tile {} {
   lassign [netlist_area $netlist] cells area
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set utilization [expr {$area / $core_area}]
-  set text [format "%.1f%% of the core from %d synthesized cells (%.1f um2), planned %.0f%%" \
+  set text [format "%.1f%% of the core from %d synthesized cells after the scan swap (%.1f um2), planned %.0f%%" \
     [expr {100 * $utilization}] $cells $area [expr {100 * $::utilization_target}]]
   if {$cells == 0 || abs($utilization - $::utilization_target) > $::utilization_slack} {
     fail outline/utilization $text

@@ -11,7 +11,14 @@ read_verilog $build/synth/$design.v
 link_design $design
 read_constraints
 
-# Square outline at 56% of the synthesized cell area, in whole rows, with
+# Scan flops
+# The swap comes ahead of the outline, because the 56% counts the cells that
+# placement starts from, and each SDFH is 0.27 um wider than its DFFHQN.
+set swapped [swap_scan_flops scan_en]
+set gates [connect_gate_test_enables scan_en]
+puts "Scan: $swapped flops swapped, $gates clock gate test enables on scan_en"
+
+# Square outline at 56% of the cell area after the swap, in whole rows, with
 # two rows of margin all round for the edge pins
 set cell_area [cell_area [[ord::get_db_block] getInsts]]
 set utilization 0.56
@@ -116,11 +123,7 @@ place_pins_opposite $south_pairs south M5
 # Taps at 25 um, inside the 30 um that the wells allow
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell
 
-# Scan flops
-set swapped [swap_scan_flops scan_en]
-set gates [connect_gate_test_enables scan_en]
 global_connect
-puts "Scan: $swapped flops swapped, $gates clock gate test enables on scan_en"
 
 # NoC slice flops in a column under the bus, as wide as they need at half
 # density. This region stays for the whole flow.

@@ -6,9 +6,9 @@ set report $out/utilization.txt
 set target_pct 56.0
 set tolerance_pct 1.0
 
-# The outline is sized from synthesis, so utilization is the synthesized
-# cell area over the core area of the floorplan. The floorplan's own cells
-# are larger, because the scan swap has replaced every flop by then.
+# The 56% counts the cells that placement starts from: the floorplan's cells
+# without taps, scan flops included. The synthesized share, before the scan
+# swap, is given beside it.
 set def $build/cgra_tile/floorplan/cgra_tile.def
 set netlist $build/cgra_tile/synth/cgra_tile.v
 need_file $report inputs $def
@@ -61,9 +61,9 @@ if {$cells == 0 || $core_area <= 0} {
   finish $report
 }
 note [format "core %.3f by %.3f um, %.1f um2" [expr {double([$core dx]) / $units}] [expr {double([$core dy]) / $units}] $core_area]
-note [format "floorplan cells without taps %.1f um2, %.1f%% of the core" $placed [expr {100.0 * $placed / $core_area}]]
-set share [expr {100.0 * $synthesized / $core_area}]
-verdict utilization/floorplan [expr {abs($share - $target_pct) <= $tolerance_pct}] \
-  [format "%.1f%% from %d synthesized cells of %.1f um2, planned %.0f%% within %.0f point, from %s and %s" \
-  $share $cells $synthesized $target_pct $tolerance_pct $netlist $def]
+note [format "synthesized cells %.1f um2, %.1f%% of the core" $synthesized [expr {100.0 * $synthesized / $core_area}]]
+set share [expr {100.0 * $placed / $core_area}]
+verdict utilization/floorplan [expr {$placed > 0 && abs($share - $target_pct) <= $tolerance_pct}] \
+  [format "%.1f%% from %.1f um2 of floorplan cells without taps, scan flops included, planned %.0f%% within %.0f point, from %s" \
+  $share $placed $target_pct $tolerance_pct $def]
 finish $report
