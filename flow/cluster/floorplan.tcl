@@ -115,19 +115,30 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name cluster -voltage_domains CORE -pins M9 -starts_with POWER
+define_pdn_grid -name cluster -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid cluster -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid cluster -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid cluster -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid cluster -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 4.0
-# Every bump column carries a VDD and a VSS strap side by side. With the
-# nets alternating from column to column, the SRAMs at the west edge lay
-# 65 um from the nearest VSS strap and dropped 6.3% of the supply.
+# The kit gives M7 to M9 the same 0.4 ohm a square, and the bumps feed the
+# mesh at points 50 um apart, so both mesh layers are dense. M8 carries a
+# pair every 5 um, at the 1 um spacing of wide wires.
+add_pdn_stripe -grid cluster -layer M8 -width 1.5 -spacing 1.0 -pitch 5.0 -offset 4.0
+# Every bump column carries three VDD and three VSS straps, alternating,
+# under the bump pads. With one strap of each net, the bumps fed a strap of
+# 31 squares for every 50 um, and the SRAMs at the west edge, 53 um from a
+# bump of one net, dropped 2% of the supply with the tiles' current left
+# out. With the nets alternating from column to column instead, the SRAMs
+# lay 65 um from the nearest VSS strap and dropped 6.3%.
 set bump_pitch 50.0
 set bump_x0 [expr {$bump_pitch / 2}]
-set bump_pair 2.0
-add_pdn_stripe -grid cluster -layer M9 -width 1.6 -spacing $bump_pair \
-  -pitch $bump_pitch -offset [expr {$bump_x0 - 1.6 - $bump_pair / 2}]
+set strap_width 1.6
+set strap_gap 1.0
+set group_width [expr {6 * $strap_width + 5 * $strap_gap}]
+for {set pair 0} {$pair < 3} {incr pair} {
+  set offset [expr {$bump_x0 - $group_width / 2 + 2 * $pair * ($strap_width + $strap_gap)}]
+  add_pdn_stripe -grid cluster -layer M9 -width $strap_width -spacing $strap_gap \
+    -pitch $bump_pitch -offset $offset
+}
 add_pdn_connect -grid cluster -layers {M1 M2}
 add_pdn_connect -grid cluster -layers {M2 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid cluster -layers {M7 M8}
@@ -146,24 +157,56 @@ add_pdn_connect -grid rams -layers {M5 M6}
 add_pdn_connect -grid rams -layers {M6 M7} -cut_pitch {0.078 0.078}
 pdngen
 
-# Bumps at 50 um, with VDD and VSS alternating along each column, each on
-# its own strap; the list serves the drop analysis as its sources
-set bumps [open $build/floorplan/bumps.txt w]
-puts $bumps "# net layer x_um y_um"
-set strap_offset [expr {0.8 + $bump_pair / 2}]
+# Supply pins at the bumps
+# The bumps stand at 50 um, VDD and VSS alternating along each column, each
+# over its own net's strap. Each gets one pin shape on that strap, as long as
+# the bump pad (16 um, a third of the pitch) and cut at the strap's end, so
+# that the drop analysis feeds the straps where the bumps do and not along
+# their whole length.
+set pad 16.0
+set m9 [[ord::get_db_tech] findLayer M9]
+proc strap_near {net layer x} {
+  set best {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire getTechLayer] ne $layer || [$wire isVia]} {
+        continue
+      }
+      set centre [expr {([$wire xMin] + [$wire xMax]) / 2}]
+      if {![llength $best] || abs($centre - $x) < abs([lindex $best 0] - $x)} {
+        set best [list $centre [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
+      }
+    }
+  }
+  return $best
+}
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    set bterm [odb::dbBTerm_create $net $name]
+  }
+  $bterm setSigType [expr {$name eq "VDD" ? "POWER" : "GROUND"}]
+  $bterm setIoType INOUT
+  $bterm setSpecial
+  set terms($name) $bterm
+}
+set bump_count 0
 for {set column 0} {$bump_x0 + $column * $bump_pitch < $die_width} {incr column} {
   set x [expr {$bump_x0 + $column * $bump_pitch}]
   set row 0
   for {set y [expr {$bump_pitch / 2}]} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-    if {($row + $column) % 2} {
-      puts $bumps [format "VSS M9 %.3f %.3f" [expr {$x + $strap_offset}] $y]
-    } else {
-      puts $bumps [format "VDD M9 %.3f %.3f" [expr {$x - $strap_offset}] $y]
-    }
+    set name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
+    lassign [strap_near [$block findNet $name] $m9 [dbu $x]] centre x0 x1 y0 y1
+    set bpin [odb::dbBPin_create $terms($name)]
+    odb::dbBox_create $bpin $m9 $x0 [expr {max($y0, [dbu [expr {$y - $pad / 2}]])}] \
+      $x1 [expr {min($y1, [dbu [expr {$y + $pad / 2}]])}]
+    $bpin setPlacementStatus FIRM
+    incr bump_count
     incr row
   }
 }
-close $bumps
+puts "Supply pins: $bump_count bumps"
 
 # NoC ports straight over and under the slice pins of each tile column,
 # with the NoC clock and reset in the middle of the north edge. The core
