@@ -33,6 +33,9 @@ KIT_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5
 CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
   asap7sc7p5t_28_SL_220121a.gds)
 TILE_LIB := $(TILE)/abstract/cgra_tile_SS.lib
+TILE_VIEWS := $(TILE_LIB) $(TILE)/abstract/cgra_tile_TT.lib $(TILE)/abstract/cgra_tile_FF.lib
+TILE_NOC_LATENCY := $(foreach corner,SS TT FF,$(TILE)/abstract/noc_clk_latency_$(corner).txt)
+TILE_LATENCY := $(TILE_NOC_LATENCY) $(foreach corner,SS TT FF,$(TILE)/abstract/clk_latency_$(corner).txt)
 
 # Level settings, handed to each stage through its environment
 TILE_LEVEL := DESIGN=cgra_tile BUILD_DIR=$(TILE) SDC_FILE=$(TILE_SDC) \
@@ -67,7 +70,7 @@ endef
 tile-synth: $(TILE)/synth/cgra_tile.v
 tile-floorplan: $(TILE)/floorplan/cgra_tile.odb
 tile-place: $(TILE)/place/cgra_tile.odb
-tile-abstract: $(TILE_LEF) $(TILE_LIB) $(TILE)/abstract/cgra_tile_FF.lib $(TILE)/abstract/cgra_tile_TT.lib
+tile-abstract: $(TILE_LEF) $(TILE_VIEWS) $(TILE_LATENCY)
 tile-equiv: $(TILE)/equiv/verdict.txt
 
 $(TILE)/synth/inputs.sha: $(RTL_FILES) $(TILE_SDC) tools/synth.tcl flow/common/platform.tcl FORCE
@@ -135,10 +138,10 @@ $(TILE)/abstract/inputs.sha: $(TILE)/final/cgra_tile.odb $(TILE_SDC) flow/tile/a
 $(TILE)/abstract/views.sdc: $(TILE)/abstract/inputs.sha
 	grep -v set_driving_cell $(TILE_SDC) > $@
 
-$(TILE_LEF) $(TILE_LIB) &: $(TILE)/abstract/views.sdc
+$(TILE_LEF) $(TILE_LIB) $(TILE)/abstract/noc_clk_latency_SS.txt $(TILE)/abstract/clk_latency_SS.txt &: $(TILE)/abstract/views.sdc
 	$(TILE_LEVEL) SDC_FILE=$< CORNER=SS $(call route,flow/tile/abstract.tcl,$(TILE)/abstract/abstract_SS.log)
 
-$(TILE)/abstract/cgra_tile_%.lib: $(TILE)/abstract/views.sdc
+$(TILE)/abstract/cgra_tile_%.lib $(TILE)/abstract/noc_clk_latency_%.txt $(TILE)/abstract/clk_latency_%.txt: $(TILE)/abstract/views.sdc
 	$(TILE_LEVEL) SDC_FILE=$< CORNER=$* $(call route,flow/tile/abstract.tcl,$(TILE)/abstract/abstract_$*.log)
 
 # Placed netlist against the RTL, with the scan enable held low
@@ -187,19 +190,19 @@ cluster-gds: $(CLUSTER)/final/cgra_cluster.gds
 $(TILE)/final/reports/summary.txt: $(TILE)/final/cgra_tile.odb
 
 $(CLUSTER)/cts/inputs.sha: $(CLUSTER)/place/cgra_cluster.odb $(TILE)/final/reports/summary.txt $(CLUSTER_SDCS) \
-  flow/cluster/cts.tcl $(COMMON_FLOW) $(BACKEND_FLOW) FORCE
+  $(TILE_VIEWS) $(TILE_NOC_LATENCY) flow/cluster/cts.tcl $(COMMON_FLOW) $(BACKEND_FLOW) FORCE
 	$(call stamp,$(CLUSTER_LEVEL))
 
 $(CLUSTER)/cts/cgra_cluster.odb: $(CLUSTER)/cts/inputs.sha
 	$(CLUSTER_LEVEL) $(call route,flow/cluster/cts.tcl,$(CLUSTER)/cts/cts.log)
 
-$(CLUSTER)/grt/inputs.sha: $(CLUSTER)/cts/cgra_cluster.odb $(CLUSTER_SDCS) flow/cluster/grt.tcl $(COMMON_FLOW) $(BACKEND_FLOW) FORCE
+$(CLUSTER)/grt/inputs.sha: $(CLUSTER)/cts/cgra_cluster.odb $(CLUSTER_SDCS) $(TILE_NOC_LATENCY) flow/cluster/grt.tcl $(COMMON_FLOW) $(BACKEND_FLOW) FORCE
 	$(call stamp,$(CLUSTER_LEVEL))
 
 $(CLUSTER)/grt/cgra_cluster.odb: $(CLUSTER)/grt/inputs.sha
 	$(CLUSTER_LEVEL) $(call route,flow/cluster/grt.tcl,$(CLUSTER)/grt/grt.log)
 
-$(CLUSTER)/route/inputs.sha: $(CLUSTER)/grt/cgra_cluster.odb $(CLUSTER_SDCS) flow/cluster/route.tcl $(COMMON_FLOW) $(BACKEND_FLOW) FORCE
+$(CLUSTER)/route/inputs.sha: $(CLUSTER)/grt/cgra_cluster.odb $(CLUSTER_SDCS) $(TILE_NOC_LATENCY) flow/cluster/route.tcl $(COMMON_FLOW) $(BACKEND_FLOW) FORCE
 	$(call stamp,$(CLUSTER_LEVEL))
 
 $(CLUSTER)/route/cgra_cluster.odb: $(CLUSTER)/route/inputs.sha
@@ -207,13 +210,13 @@ $(CLUSTER)/route/cgra_cluster.odb: $(CLUSTER)/route/inputs.sha
 
 # Clock balance on the routed cluster, measured on extracted wires
 $(CLUSTER)/eco/inputs.sha: $(CLUSTER)/route/cgra_cluster.odb $(TILE)/final/reports/summary.txt $(CLUSTER_SDCS) \
-  flow/cluster/eco.tcl $(COMMON_FLOW) $(BACKEND_FLOW) FORCE
+  $(TILE_LATENCY) flow/cluster/eco.tcl $(COMMON_FLOW) $(BACKEND_FLOW) FORCE
 	$(call stamp,$(CLUSTER_LEVEL))
 
 $(CLUSTER)/eco/cgra_cluster.odb: $(CLUSTER)/eco/inputs.sha
 	$(CLUSTER_LEVEL) $(call route,flow/cluster/eco.tcl,$(CLUSTER)/eco/eco.log)
 
-$(CLUSTER)/final/inputs.sha: $(CLUSTER)/eco/cgra_cluster.odb $(CLUSTER_SDCS) flow/cluster/final.tcl $(COMMON_FLOW) $(BACKEND_FLOW) FORCE
+$(CLUSTER)/final/inputs.sha: $(CLUSTER)/eco/cgra_cluster.odb $(CLUSTER_SDCS) $(TILE_NOC_LATENCY) flow/cluster/final.tcl $(COMMON_FLOW) $(BACKEND_FLOW) FORCE
 	$(call stamp,$(CLUSTER_LEVEL))
 
 $(CLUSTER)/final/cgra_cluster.odb: $(CLUSTER)/final/inputs.sha
@@ -253,7 +256,7 @@ CLUSTER_VIEWS := $(CLUSTER)/abstract/cgra_cluster.lef $(foreach corner,SS TT FF,
 HANDOFF := build/handoff
 
 $(CLUSTER)/abstract/inputs.sha: $(CLUSTER)/final/cgra_cluster.odb $(CLUSTER_SDC) flow/cluster/abstract.tcl $(COMMON_FLOW) \
-  $(TILE_LIB) $(TILE)/abstract/cgra_tile_FF.lib $(TILE)/abstract/cgra_tile_TT.lib FORCE
+  $(TILE_VIEWS) $(TILE_NOC_LATENCY) FORCE
 	$(call stamp,$(CLUSTER_LEVEL))
 
 $(CLUSTER)/abstract/views.sdc: $(CLUSTER)/abstract/inputs.sha

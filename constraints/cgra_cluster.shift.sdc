@@ -43,15 +43,46 @@ set_output_delay {*}$core -max 4000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
 # NoC ports, with chains 4 and 9 through the tiles' NoC registers
-# Every NoC register sits inside a tile, where the helper does not look, so a
-# NoC port counts from the clock's arrival at the noc_clk pin of the tile that
-# it enters or leaves, as in functional mode. Before the tree that is the
-# clock edge itself.
+# Every NoC register sits inside a tile, and the ports count from their mean
+# clock arrival, as the other ports do. In a flat netlist the helper finds
+# the registers. Where the tiles are timing models, a port counts from the
+# noc_clk pin of the tile that it enters or leaves. The registers lie the
+# tile's mean NoC latency after that pin, which the tile's view stage
+# measures on the final tile (noc_clk_latency_CORNER.txt), so an input's latest
+# arrival and an output's earliest change move later by that latency. The
+# other two bounds stay at the pin, where they are the tighter ones, and
+# where sign-off's sdc check reads them, since it takes the tile pins for
+# the registers.
+set noc [at_mean_arrival scan_noc_clk]
+set noc_flat [expr {"-reference_pin" in $noc}]
+
 proc noc_clock {tile} {
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    return [list -clock scan_noc_clk -reference_pin [get_pins $tile/noc_clk]]
+  if {$::noc_flat || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return $::noc
   }
-  return [list -clock scan_noc_clk]
+  return [list -clock scan_noc_clk -reference_pin [get_pins $tile/noc_clk]]
+}
+
+# A session of one corner takes that corner's latency. The flow's repair
+# loads the slow and the fast corner together, and then takes the slow
+# latency for the inputs' -max (setup) and the fast one for the outputs' -min
+# (hold).
+proc noc_latency {side} {
+  if {$::noc_flat || ![info exists ::clock_tree_built] || !$::clock_tree_built} {
+    return 0.0
+  }
+  set corner [expr {$side eq "max" ? "SS" : "FF"}]
+  foreach name {SIGNOFF_CORNER TARGETS_CORNER CORNER} {
+    if {[info exists ::env($name)]} {
+      set corner [string map {slow SS typical TT fast FF} $::env($name)]
+      break
+    }
+  }
+  set folder [expr {[info exists ::env(TILE_BUILD_DIR)] ? $::env(TILE_BUILD_DIR) : "build/cgra_tile"}]
+  set channel [open $folder/abstract/noc_clk_latency_$corner.txt]
+  set latency [string trim [read $channel]]
+  close $channel
+  return $latency
 }
 
 proc bits {name low count} {
@@ -62,29 +93,32 @@ proc bits {name low count} {
   return [get_ports $names]
 }
 
+set early [noc_latency min]
+set late [noc_latency max]
+
 for {set column 0} {$column < 4} {incr column} {
   set into [noc_clock u_tile_r0_c$column]
   set from [noc_clock u_tile_r1_c$column]
   set slice_in [bits noc_in [expr {144 * $column}] 144]
   set slice_out [bits noc_out [expr {144 * $column}] 144]
-  set_input_delay {*}$into -max 4000 $slice_in
+  set_input_delay {*}$into -max [expr {4000 + $late}] $slice_in
   set_input_delay {*}$into -min 0 $slice_in
   set_output_delay {*}$from -max 4000 $slice_out
-  set_output_delay {*}$from -min 0 $slice_out
+  set_output_delay {*}$from -min [expr {-$early}] $slice_out
 }
 
 # noc_rst_n enters every tile and counts from the first one on its way.
 set into [noc_clock u_tile_r0_c0]
-set_input_delay {*}$into -max 4000 [get_ports noc_rst_n]
+set_input_delay {*}$into -max [expr {4000 + $late}] [get_ports noc_rst_n]
 set_input_delay {*}$into -min 0 [get_ports noc_rst_n]
 
 foreach {chain first last} {4 u_tile_r0_c0 u_tile_r0_c3 9 u_tile_r1_c0 u_tile_r1_c3} {
   set into [noc_clock $first]
   set from [noc_clock $last]
-  set_input_delay {*}$into -max 4000 [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$into -max [expr {4000 + $late}] [get_ports "scan_in\[$chain\]"]
   set_input_delay {*}$into -min 0 [get_ports "scan_in\[$chain\]"]
   set_output_delay {*}$from -max 4000 [get_ports "scan_out\[$chain\]"]
-  set_output_delay {*}$from -min 0 [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$from -min [expr {-$early}] [get_ports "scan_out\[$chain\]"]
 }
 
 # Asynchronous reset

@@ -17,6 +17,16 @@ extract_parasitics -for_timing -ext_model_file $::platform_dir/rcx_patterns.rule
 
 write_timing_model -library_name ${design}_$corner $build/abstract/${design}_$corner.lib
 
+# Mean latency from each clock pin to its registers, which the timing model
+# hides. The cluster's constraints add the NoC one to the arrival at the
+# tile's noc_clk pin, since its NoC ports count from the NoC registers, and
+# its ECO brings the top's registers level with the tiles' by the core one.
+foreach clock {clk noc_clk} {
+  set channel [open $build/abstract/${clock}_latency_$corner.txt w]
+  puts $channel [format "%.2f" [mean_clock_arrival $clock]]
+  close $channel
+}
+
 # The tile owns M1 to M6 over its whole outline, so the cluster routes over
 # it on M7 and above only
 if {$corner eq "SS"} {

@@ -12,6 +12,8 @@ set out [env_or TARGETS_OUT $build/targets/$stage]
 file mkdir $out
 
 set sdc_dir [env_or TARGETS_SDC_DIR constraints]
+# The cluster's constraints read the tile's NoC latency beside its views
+set ::env(TILE_BUILD_DIR) $build/cgra_tile
 set tile_netlist $build/cgra_tile/$stage/cgra_tile.v
 set cluster_netlist $build/cgra_cluster/$stage/cgra_cluster.v
 
@@ -160,10 +162,9 @@ proc read_text {file} {
   return $text
 }
 
-# The top's constraints count the NoC ports from the clock's arrival at a
-# tile's noc_clk pin. In the flat view that pin is a module pin, at which the
-# timer times no clock, so the flat view counts from the leaf pin that it
-# drives inside the tile: the input of the NoC tree's root buffer. A module
+# Where the top's constraints name a tile's noc_clk pin, the flat view takes
+# the leaf pin that it drives inside the tile (the input of the NoC tree's
+# root buffer), because the timer times no clock at a module pin. A module
 # pin that drives no single leaf pin stops the run.
 proc leaf_clock_pin {name} {
   set net [get_nets -quiet $name]
@@ -181,8 +182,9 @@ proc leaf_clock_pin {name} {
 
 # Reads the top's SDC in the flat view, from a copy written to FILE in which
 # each tile clock pin is taken to its leaf pin and each port reference named
-# in REFERENCES ({variable {clock pin}}, pin "none" for no reference pin)
-# replaces the SDC's at_mean_arrival call. Returns what was changed.
+# in REFERENCES ({variable {clock pin}}) replaces the SDC's at_mean_arrival
+# call. A reference "none" leaves the call to the helper. Returns what was
+# changed.
 proc read_flat_sdc {sdc file references} {
   set text [read_text $sdc]
   set count 0
@@ -191,10 +193,12 @@ proc read_flat_sdc {sdc file references} {
       continue
     }
     lassign [dict get $references $name] clock pin
-    set words "-clock $clock"
-    if {$pin ne "none"} {
-      append words " -reference_pin \[get_pins {$pin}\]"
+    # A clock whose registers all sit in the tiles has no reference in the
+    # top view, and the helper finds them in the flat netlist.
+    if {$pin eq "none"} {
+      continue
     }
+    set words "-clock $clock -reference_pin \[get_pins {$pin}\]"
     set text [string map [list $match "set $name \[list $words\]"] $text]
     incr count
   }

@@ -38,8 +38,9 @@ set ::clock_tree_built $tree
 # is over the top's registers, as sign-off reads it. The flat view would put
 # every tile register into the mean as well, so it takes the top view's
 # register of the same mode and corner instead, and the ports keep the
-# budgets that sign-off judges. The NoC ports count from the tiles' clock
-# pins (read_flat_sdc in common.tcl).
+# budgets that sign-off judges. The NoC registers all sit in the tiles, so
+# the top view has no reference for them, and the flat view leaves them to
+# the helper.
 set text [read_text $sdc]
 set means [regexp -all -inline {set (\w+) \[at_mean_arrival (\w+)\]} $text]
 set references {}
