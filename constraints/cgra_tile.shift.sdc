@@ -28,25 +28,37 @@ set_load 5 [all_outputs]
 # Port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 
-# The functional split applies to shift as well: 35% of the period inside the
-# sending tile, 50% inside the receiving one, and 30 ps of early arrival for
-# the skew between neighbouring tiles.
-set early_input -30
+# The functional split applies to shift as well, 35% of the period inside the
+# sending tile and 50% inside the receiving one. For hold, the clock pins of neighbouring tiles
+# lie up to 45 ps apart at the fast corner, early launch against late capture
+# (cluster run C9, both clocks). The sending tile holds its outputs 30 ps
+# past its mean clock, which its clock-to-output path nearly gives by itself,
+# and the receiving tile takes the other 15 ps. Control inputs come from the
+# top's registers and keep 30 ps of early arrival.
+set sender_hold 30
+set early_input -15
+set control_early -30
 
 # Core-clock ports
 set core [at_mean_arrival scan_clk]
-set core_inputs [get_ports {rst ctl_swap ctl_slot ctl_active link_w_in link_e_in link_n_in link_s_in chain_in res_in scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set core_outputs [get_ports {ctl_drained ctl_error link_w_out link_e_out link_n_out link_s_out chain_out res_out scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_input_delay {*}$core -max [expr {0.50 * $shift_period}] $core_inputs
-set_input_delay {*}$core -min $early_input $core_inputs
-set_output_delay {*}$core -max [expr {0.65 * $shift_period}] $core_outputs
-set_output_delay {*}$core -min 0 $core_outputs
+set neighbour_inputs [get_ports {link_w_in link_e_in link_n_in link_s_in chain_in res_in scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set control_inputs [get_ports {rst ctl_swap ctl_slot ctl_active scan_en}]
+set neighbour_outputs [get_ports {link_w_out link_e_out link_n_out link_s_out chain_out res_out scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set control_outputs [get_ports {ctl_drained ctl_error}]
+set_input_delay {*}$core -max [expr {0.50 * $shift_period}] [concat $neighbour_inputs $control_inputs]
+set_input_delay {*}$core -min $early_input $neighbour_inputs
+set_input_delay {*}$core -min $control_early $control_inputs
+set_output_delay {*}$core -max [expr {0.65 * $shift_period}] [concat $neighbour_outputs $control_outputs]
+set_output_delay {*}$core -min [expr {-$sender_hold}] $neighbour_outputs
+set_output_delay {*}$core -min 0 $control_outputs
 
 # NoC ports
+# The NoC slice of row 0 is fed from the cluster's ports, whose hold the top
+# pays for, and the one of row 1 from the tile above.
 set noc [at_mean_arrival scan_noc_clk]
 set noc_inputs [get_ports {noc_rst noc_in scan_in[4]}]
 set noc_outputs [get_ports {noc_out scan_out[4]}]
 set_input_delay {*}$noc -max [expr {0.50 * $shift_period}] $noc_inputs
 set_input_delay {*}$noc -min $early_input $noc_inputs
 set_output_delay {*}$noc -max [expr {0.65 * $shift_period}] $noc_outputs
-set_output_delay {*}$noc -min 0 $noc_outputs
+set_output_delay {*}$noc -min [expr {-$sender_hold}] $noc_outputs

@@ -108,9 +108,24 @@ proc inst_y {inst} {
   return [lindex [$inst getLocation] 1]
 }
 
+# The clock gate that drives a flop's clock pin, or root for an ungated flop
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return root
+}
+
 # Core flops in as many horizontal bands as there are chains, each band
 # walked west to east in narrow columns that alternate up and down. Bands go
 # to the chains in the order of their scan_in pins from north to south.
+# Within a band the flops of one clock gate follow each other, in the order
+# of the walk, because a shift from one gate's branch to another's meets
+# the skew between them, and short links of that kind took most of the
+# shift-path hold buffers.
 proc order_in_bands {flops chain_count column_width} {
   set by_y [lsort -command compare_y -decreasing $flops]
   set per_band [expr {int(ceil(double([llength $by_y]) / $chain_count))}]
@@ -125,9 +140,14 @@ proc order_in_bands {flops chain_count column_width} {
       set along [expr {$column % 2 ? -$y : $y}]
       lappend keyed [list $column $along $inst]
     }
-    set ordered {}
+    set groups [dict create]
     foreach item [lsort -integer -index 1 [lsort -integer -index 0 $keyed]] {
-      lappend ordered [lindex $item 2]
+      set inst [lindex $item 2]
+      dict lappend groups [clock_gate_of $inst] $inst
+    }
+    set ordered {}
+    dict for {gate members} $groups {
+      lappend ordered {*}$members
     }
     lappend bands $ordered
   }
