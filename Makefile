@@ -210,7 +210,7 @@ $(CLUSTER)/route/cgra_cluster.odb: $(CLUSTER)/route/inputs.sha
 
 # Clock balance on the routed cluster, measured on extracted wires
 $(CLUSTER)/eco/inputs.sha: $(CLUSTER)/route/cgra_cluster.odb $(TILE)/final/reports/summary.txt $(CLUSTER_SDCS) \
-  $(TILE_LATENCY) flow/cluster/eco.tcl $(COMMON_FLOW) $(BACKEND_FLOW) FORCE
+  $(TILE_LATENCY) flow/cluster/eco.tcl flow/cluster/balance.tcl $(COMMON_FLOW) $(BACKEND_FLOW) FORCE
 	$(call stamp,$(CLUSTER_LEVEL))
 
 $(CLUSTER)/eco/cgra_cluster.odb: $(CLUSTER)/eco/inputs.sha
@@ -253,7 +253,6 @@ clean:
 # without the driving cells, and the final layout, netlists and parasitics of
 # both levels
 CLUSTER_VIEWS := $(CLUSTER)/abstract/cgra_cluster.lef $(foreach corner,SS TT FF,$(CLUSTER)/abstract/cgra_cluster_$(corner).lib)
-HANDOFF := build/handoff
 
 $(CLUSTER)/abstract/inputs.sha: $(CLUSTER)/final/cgra_cluster.odb $(CLUSTER_SDC) flow/cluster/abstract.tcl $(COMMON_FLOW) \
   $(TILE_VIEWS) $(TILE_NOC_LATENCY) FORCE
@@ -268,12 +267,7 @@ $(CLUSTER)/abstract/cgra_cluster.lef $(CLUSTER)/abstract/cgra_cluster_SS.lib &: 
 $(CLUSTER)/abstract/cgra_cluster_%.lib: $(CLUSTER)/abstract/views.sdc
 	$(CLUSTER_LEVEL) SDC_FILE=$< CORNER=$* $(call route,flow/cluster/abstract.tcl,$(CLUSTER)/abstract/abstract_$*.log)
 
-handoff: $(CLUSTER)/final/cgra_cluster.gds $(CLUSTER_VIEWS)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(CLUSTER)/final/cgra_cluster.gds $(CLUSTER_VIEWS) $(CLUSTER)/final/cgra_cluster.v $(CLUSTER)/final/cgra_cluster.spef \
-	  $(TILE)/final/cgra_tile.v $(TILE)/final/cgra_tile.spef $(CLUSTER_SDCS) $(HANDOFF)/
-	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+-include scripts/handoff.mk
 
 # Whole sign-off: both levels to GDS, the tile's run, which the cluster's
 # levels check reads under build/signoff, the cluster's run, then the checks

@@ -225,10 +225,15 @@ set_mode func
 estimate_parasitics -placement
 report_backend_stage cts_tree $corners
 
+# Hold waits for the ECO. The tile gates sit in the west strip, so the far
+# columns' pins arrive up to 170 ps after the near ones until the ECO's
+# delay buffers stand, and hold repair on that tree padded 700 tile-to-tile
+# paths that had over 100 ps of hold once it was balanced. Balancing on the
+# estimates of placement or global routes instead missed the extracted
+# arrivals by 50 to 90 ps.
 repair_design
 repair_timing -setup -setup_margin 10
 repair_design
-repair_timing -hold -hold_margin 10 -max_buffer_percent 100
 detailed_placement
 check_placement
 

@@ -1,4 +1,4 @@
-# Cluster global route, with setup and hold repair on the routes' parasitics
+# Cluster global route, with setup repair on the routes' parasitics
 
 source flow/common/backend.tcl
 
@@ -15,11 +15,11 @@ estimate_parasitics -global_routing
 report_backend_stage grt_first $corners
 
 # Sizing for setup leaves some nets over their slew limit, so the limits
-# are repaired again ahead of hold, with room for the detailed routes
+# are repaired again, with room for the detailed routes. Hold waits for the
+# ECO, where the clocks are balanced on extracted wires.
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5
 repair_design -slew_margin 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 100
 detailed_placement
 check_placement
 

@@ -14,9 +14,8 @@ detailed_route -output_drc $out/reports/drc_first.rpt
 extract_parasitics -for_timing -ext_model_file $rules
 report_backend_stage route_first $corners
 
-# Repair on extracted wires, with 5 ps of hold in hand at the fast corner
-repair_routed_timing -setup_margin 0 -hold_margin 5 -extract_args [list -ext_model_file $rules -exact] \
-  -hold_args {-max_buffer_percent 100}
+# Setup repair on extracted wires. Hold waits for the ECO's balance.
+repair_routed_timing -setup_margin 0 -skip_hold -extract_args [list -ext_model_file $rules -exact]
 
 # Markers are counted on the database as it will be written
 detailed_route -check_only -output_drc $out/reports/drc.rpt
