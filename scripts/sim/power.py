@@ -150,6 +150,10 @@ def evaluate(out, label, blocks):
             seen = int(re.search(r"^saif\s+(\d+)", annotation, re.M).group(1))
             missing = int(re.search(r"^unannotated\s+(\d+)", annotation, re.M).group(1))
             figures[run] = {
+                "bench": next((line.strip() for line in (folder / "bench.log").read_text(errors="replace").splitlines()
+                               if line.startswith("test ")), "no test line"),
+                "start": values["window_start_ns"],
+                "end": values["window_end_ns"],
                 "window": values["window_end_ns"] - values["window_start_ns"],
                 "power": power,
                 "blocks": {item["name"]: item for item in load_json(folder / "blocks.json")} if blocks else {},
@@ -177,14 +181,27 @@ def evaluate(out, label, blocks):
               "so their share is an estimate as well.",
               "",
               f"{'mW':<26}" + "".join(f"{run:>12}" for run in figures)]
-    rows = [("window (ns)", lambda item: f"{item['window']:12.1f}"),
-            ("total", lambda item: milliwatts(item["power"]["Total"]["total"])),
-            ("standard cells", lambda item: milliwatts(standard(item))),
-            ("leakage", lambda item: milliwatts(item["power"]["Total"]["leakage"])),
-            ("internal", lambda item: milliwatts(item["power"]["Total"]["internal"])),
-            ("switching", lambda item: milliwatts(item["power"]["Total"]["switching"]))]
-    rows += [(group.lower(), lambda item, group=group: milliwatts(item["power"][group]["total"]))
-             for group in GROUPS]
+    def standard_part(item, kind):
+        return item["power"]["Total"][kind] - item["power"]["Macro"][kind]
+
+    rows = [("window start (ns)", lambda item: f"{item['start']:12.3f}"),
+            ("window end (ns)", lambda item: f"{item['end']:12.3f}"),
+            ("window (ns)", lambda item: f"{item['window']:12.1f}"),
+            ("standard cells", lambda item: milliwatts(standard(item)))]
+    rows += [(f"  {kind}", lambda item, kind=kind: milliwatts(standard_part(item, kind)))
+             for kind in ("leakage", "internal", "switching")]
+    rows += [(f"  {group.lower()}", lambda item, group=group: milliwatts(item["power"][group]["total"]))
+             for group in GROUPS if group != "Macro"]
+    rows.append(("SRAMs and totals (estimates)", lambda item: ""))
+    rows.append(("macro", lambda item: milliwatts(item["power"]["Macro"]["total"])))
+    rows += [(f"  {kind}", lambda item, kind=kind: milliwatts(item["power"]["Macro"][kind]))
+             for kind in ("leakage", "internal", "switching")]
+    rows += [("total", lambda item: milliwatts(item["power"]["Total"]["total"])),
+             ("leakage", lambda item: milliwatts(item["power"]["Total"]["leakage"])),
+             ("internal", lambda item: milliwatts(item["power"]["Total"]["internal"])),
+             ("switching", lambda item: milliwatts(item["power"]["Total"]["switching"]))]
+    if blocks:
+        rows.append(("Blocks (SRAMs are estimates)", lambda item: ""))
     for name in blocks:
         rows.append((name, lambda item, name=name: milliwatts(item["blocks"][name]["total"])
                      if name in item["blocks"] else f"{'?':>12}"))
@@ -199,7 +216,8 @@ def evaluate(out, label, blocks):
         for run, limit in LIMITS.items():
             if run in figures:
                 ratio = standard(figures[run]) / reference
-                lines.append(f"{run + '/' + REFERENCE:<26}{100 * ratio:6.1f}%   limit {100 * limit:.0f}%, standard cells")
+                lines.append(f"{run + '/' + REFERENCE:<26}{100 * ratio:6.1f}%   limit {100 * limit:.0f}%, standard cells"
+                             f" ({1e3 * standard(figures[run]):.3f} of {1e3 * reference:.3f} mW)")
                 if ratio > limit:
                     failures.append(f"{run} is {100 * ratio:.1f}% of {REFERENCE}, over {100 * limit:.0f}%")
     for run, item in figures.items():
@@ -209,6 +227,12 @@ def evaluate(out, label, blocks):
             failures.append(f"{run}: {item['noc_bits']} of {NOC_BITS} noc_in bits in the activity file")
         if item["annotated"] < MIN_ANNOTATED:
             failures.append(f"{run}: only {100 * item['annotated']:.1f}% of pins annotated")
+
+    lines.append("")
+    lines.append("Bench runs, each passed, with the window of its activity")
+    for run, item in figures.items():
+        lines.append(f"  {run}: {out / run / 'bench.log'} ({item['bench']}),"
+                     f" {item['start']:.3f} to {item['end']:.3f} ns")
 
     lines.append("")
     lines += [f"FAIL {text}" for text in failures] or ["PASS"]
