@@ -100,3 +100,33 @@ ir-maps:
 # Every script on the layouts with faults, and the maps on voltages made by hand
 targets-faults:
 	TARGETS_TIMER="$(TARGETS_TIMER)" scripts/targets/faults.sh
+
+# Hold buffers of the final layouts by path class, at both levels
+.PHONY: check-hold-classes hold-classes-faults
+HOLD_CLASSES_DIR ?= build/targets/final
+
+check-hold-classes:
+	@mkdir -p $(HOLD_CLASSES_DIR)
+	@status=0; for level in cgra_tile cgra_cluster; do \
+	  $(call target_check,TARGETS_STAGE=final TARGETS_OUT=$(HOLD_CLASSES_DIR) TARGETS_LEVEL=$$level $(TARGETS_TIMER) \
+	    scripts/targets/hold_classes.tcl,$(HOLD_CLASSES_DIR)/hold_classes_$$level.log) || status=1; \
+	done; exit $$status
+
+# The same script on a hand-written tile whose hold buffers can't all be
+# classed, and on a cluster without its database. Both runs must fail.
+HOLD_FAULTS_DIR ?= build/targets/hold_faults
+
+hold-classes-faults:
+	@rm -rf $(HOLD_FAULTS_DIR) && mkdir -p $(HOLD_FAULTS_DIR)
+	@HOLD_FAULTS_BUILD=$(HOLD_FAULTS_DIR) $(TARGETS_TIMER) tests/cases/checks/targets/hold/database.tcl \
+	  > $(HOLD_FAULTS_DIR)/database.log 2>&1 || { tail -5 $(HOLD_FAULTS_DIR)/database.log; false; }
+	@for level in cgra_tile cgra_cluster; do \
+	  if TARGETS_STAGE=final TARGETS_BUILD=$(HOLD_FAULTS_DIR) TARGETS_OUT=$(HOLD_FAULTS_DIR) TARGETS_LEVEL=$$level \
+	    $(TARGETS_TIMER) scripts/targets/hold_classes.tcl > $(HOLD_FAULTS_DIR)/$$level.log 2>&1; then \
+	    echo "FAIL hold classes: $$level passed the input with faults"; exit 1; \
+	  fi; \
+	done
+	@grep -h '^FAIL' $(HOLD_FAULTS_DIR)/cgra_tile.log $(HOLD_FAULTS_DIR)/cgra_cluster.log
+	@grep -q '^FAIL hold/cgra_tile/total: 1 of 3 ' $(HOLD_FAULTS_DIR)/cgra_tile.log \
+	  && grep -q '^FAIL hold/inputs: no file .*cgra_cluster.odb' $(HOLD_FAULTS_DIR)/cgra_cluster.log \
+	  || { echo "FAIL hold classes: the faults were not reported as expected"; false; }
