@@ -20,6 +20,16 @@ repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5
 repair_design -slew_margin 10
 repair_timing -hold -hold_margin 10
+
+# The scan enable is held constant in both modes, so the timer computes no
+# slew on its tree and repair never sized it, while sign-off read 354 ps on
+# one of its branches against the kit's 320 ps. Its limits are repaired
+# once with the enable free, aiming at 285 ps, and the case analysis then
+# returns.
+unset_case_analysis [get_ports scan_en]
+set_max_transition 285 [current_design]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement
 
