@@ -273,12 +273,13 @@ $(CLUSTER)/abstract/cgra_cluster_%.lib: $(CLUSTER)/abstract/views.sdc
 # levels check reads under build/signoff, the cluster's run, then the checks
 # that sign-off does not make
 SCRIPT_CHECKS := check-scan-shift check-four-state check-mbist-netlist power-runs \
-  check-targets ir-maps targets-faults
+  check-targets check-hold-classes ir-maps targets-faults hold-classes-faults
 
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 2
 
 signoff: tile cluster
-	signoff run signoff/cgra_tile.toml -j 2 $(SIGNOFF_ARGS)
-	signoff run signoff/cgra_cluster.toml -j 2 $(SIGNOFF_ARGS)
+	signoff run signoff/cgra_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/cgra_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 	$(MAKE) TARGETS_STAGE=final $(SCRIPT_CHECKS)
