@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, clock and power plans, and the design's own hazards.
-A second reading of the plan and the requirements added cases 13 to 18. Each
+A second reading of the plan and the requirements added cases 13 to 18,
+and a reading of the first signed-off layouts as a hand-off added cases 19
+to 23. Each
 row below gives the failing case, its severity, the fix now in the plan and
 the Interface document, and the test or run that covers it. Test names are
 bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
@@ -141,3 +143,43 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
      - medium
      - The swap command's position in the stream is the end marker.
      - ``context`` case with a swap between two operand packets
+   * - 19
+     - The tile's 56% was counted before the scan swap, which widened every
+       flop after the outline was fixed: placement started at 61.5%.
+     - medium
+     - The floorplan swaps the flops first and sizes the square from the
+       cells that placement starts from (tile 75.33 um square).
+     - Floorplan check and utilization script, each with its fault case;
+       run record ``tile_outline``
+   * - 20
+     - The cluster's NoC budgets counted from the tiles' ``noc_clk`` pins,
+       while the NoC registers sit behind the tile's NoC tree, so an input
+       was credited with that tree's latency.
+     - high
+     - The budgets count from the NoC registers: the helper finds them in a
+       flat netlist, and the tile's measured NoC latency moves the input's
+       latest arrival and the output's earliest change where the tiles are
+       timing models.
+     - Flat timing script and sign-off's sdc and slack checks; run record
+       ``cluster_noc_budgets``
+   * - 21
+     - The drop analysis fed the whole M9 straps as ideal sources, not the
+       bumps, which hid the drop at the west SRAMs.
+     - high
+     - One supply pin shape at each bump, and a denser M8 and M9 mesh.
+     - Sign-off's ir check at full load; run record ``cluster_supply_bumps``
+   * - 22
+     - A tenth of the routed cells were hold buffers, most of them padding
+       tile inputs for a margin that the sending tile already gave, shift
+       links across clock gates, and a cluster tree not yet balanced.
+     - medium
+     - The hold margin between tiles is shared by the sender and the
+       receiver, chains keep the flops of one clock gate together, and the
+       cluster repairs hold only after its clock balance.
+     - Hold-class script with its fault case; run record ``hold_classes``
+   * - 23
+     - Seven mutant survivors were argued unreachable and none was proved.
+     - low
+     - Directed port sequences for each (none killed one) and an
+       equivalence proof of the combinational one.
+     - Mutant proof script; testbench README, section on surviving mutants
