@@ -204,7 +204,17 @@ period inside the sending tile (437 ps, a register and its output wire), 50%
 inside the receiving tile (625 ps, the operand and switch muxes ahead of a
 register) and the remaining 15% (188 ps) for the channel, skew (30 ps) and
 setup uncertainty (40 ps). The tile constraints therefore set an output delay
-of 65% and an input delay of 50% of the period on every tile port.
+of 65% and an input delay of 50% of the period on every tile port. For hold,
+the sending tile keeps its outputs 30 ps past its registers' mean clock and
+the receiving tile allows its inputs 15 ps before it, which covers the 45 ps
+between the clocks of neighbouring tile pins, early launch against late
+capture at FF.
+
+The cluster's ports have 450 ps (core inputs), 550 ps (core outputs),
+500 ps (NoC inputs) and 450 ps (NoC outputs), each counted from the mean
+clock arrival at the registers that the port reaches. For the NoC ports
+those are the NoC registers inside the tiles, behind each tile's own NoC
+tree.
 
 Resets
 ------
@@ -244,7 +254,8 @@ Floorplan
 ============================ ==================================================
 Item                         Plan
 ============================ ==================================================
-Tile outline                 Square, 56% utilization at the floorplan
+Tile outline                 Square, 56% utilization of the cells that
+                             placement starts from, scan flops included
 Tile inside                  PEs in the four quadrants, NoC slice registers in a
                              narrow column at the centre under the bus (M5 and
                              M6, north edge to south edge)
@@ -260,7 +271,8 @@ North and south margins      NoC ports over each column's slice pins, rows for
 Routing                      Tile M1 to M6, top M1 to M7
 Tile grid                    M1 and M2 rails, M5 and M6 straps, supply pins on M6
 Cluster grid                 M7 straps onto tile M6, M8 and M9 mesh, one bump
-                             array at 50 um pitch with VDD and VSS alternating
+                             array at 50 um pitch with VDD and VSS alternating,
+                             the bump sites as the supply pins
 ============================ ==================================================
 
 M7 is vertical in ASAP7, so no top net can run east over the tiles on it.
