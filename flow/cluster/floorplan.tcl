@@ -94,7 +94,15 @@ foreach inst $rams {
   lappend ram_names [$inst getName]
 }
 lassign [lsort $ram_names] north_ram south_ram
-place_macro -macro_name $north_ram -location [list $edge [expr {$core_y1 - $ram_height}]] -orientation MY
+# place_macro puts the pins on tracks, which lifted the north SRAM's top
+# edge 18 nm past the core, so it steps down a track at a time until it fits
+set ram_y [expr {$core_y1 - $ram_height}]
+place_macro -macro_name $north_ram -location [list $edge $ram_y] -orientation MY
+while {[[[$block findInst $north_ram] getBBox] yMax] > [dbu $core_y1]} {
+  set ram_y [expr {$ram_y - 0.048}]
+  [$block findInst $north_ram] setPlacementStatus PLACED
+  place_macro -macro_name $north_ram -location [list $edge $ram_y] -orientation MY
+}
 place_macro -macro_name $south_ram -location [list $edge $edge] -orientation R180
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
