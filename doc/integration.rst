@@ -1,61 +1,172 @@
 Integration notes
 =================
 
-The cluster is delivered as a hard macro, and ``make handoff`` collects it in
-``build/handoff``: the GDS with the tiles merged, the abstract LEF, timing
-models at SS, TT and FF (each written in a session of its own corner), the
-final netlists and SPEF of the cluster and of the tile, the two SDCs and a
-SHA256SUMS file. This page lists what the chip must provide around it.
+The cluster is delivered as a hard macro of 393.93 by 187.11 um, with eight
+hardened tiles and two library SRAMs inside. The chip provides two clocks,
+two resets, the scan and test pins, a bump array for the supply and the
+NoC bus above and below the macro. ``make handoff`` builds everything the
+chip receives from the build of a release run (see Hand-off views below).
 
-Clocks and resets
------------------
+Clocks
+------
 
-=============== ===========================================================
-Signal          Requirement
-=============== ===========================================================
-``clk``         800 MHz, enters on the west edge
-``noc_clk``     1.0 GHz, asynchronous to ``clk``, enters on the north edge
-``rst_n``       Asynchronous, low for at least 6 ``clk`` cycles
-``noc_rst_n``   Synchronous to ``noc_clk``, low for at least 2 cycles
-=============== ===========================================================
+=============== ============ ====================================================
+Port            Edge         Requirement
+=============== ============ ====================================================
+``clk``         west, M4     800 MHz in mode func, 100 MHz scan clock in shift
+``noc_clk``     north, M5    1.0 GHz in mode func, 100 MHz scan clock in shift
+=============== ============ ====================================================
 
-Both clocks must be running while their reset is asserted. During scan shift
-both clock ports carry the 100 MHz shift clocks and ``scan_en`` is high.
+The two clocks are asynchronous to each other, and no signal crosses
+between them. Both must run while their reset is asserted. The macro holds
+its own trees: the core clock reaches the registers 505 ps (top mean) to
+531 ps (latest tile) after the ``clk`` pin at SS, and the NoC clock reaches the tiles'
+``noc_clk`` pins at 232 to 246 ps at SS, with the NoC registers 106 ps
+behind those pins.
 
-Port timing
+Port budgets
+------------
+
+Every budget counts from the mean clock arrival at the registers that the
+port's paths reach, as the specification states. Each port is timed with a
+BUFx4 driver and a 5 fF load.
+
+===================================== ============= =============================
+Ports                                 Clock         Budget
+===================================== ============= =============================
+``s_axis_*``, ``m_axis_tready``,      ``clk``       input valid 450 ps after the
+``mbist_start``                                     registers' mean clock
+``m_axis_*``, ``s_axis_tready``,      ``clk``       output valid 550 ps before
+``mbist_*``, ``status_*``                           the next edge
+``noc_in``, ``noc_rst_n``             ``noc_clk``   input valid 500 ps after the
+                                                    NoC registers' mean clock
+``noc_out``                           ``noc_clk``   output valid 450 ps before
+                                                    the next edge
+===================================== ============= =============================
+
+The NoC registers sit only in the tiles, behind each tile's own NoC tree.
+In the timing models, a NoC port therefore counts from the ``noc_clk`` pin
+of the tile that it enters or leaves, moved by the tile's mean NoC latency
+of the same corner (105.7 ps at SS, 76.6 ps at TT, 60.6 ps at FF). The
+cluster also holds the two bounds that sign-off reads at the tile pin: NoC
+inputs may change from the tile pin's clock on, 60.6 ps earlier at FF than
+the registers' mean, and NoC outputs are valid 450 ps before the tile pin's
+next edge. The cluster's SDCs source sign-off's port-budget helper, so the
+chip team should take the budgets from this table and the models, not run
+the SDCs as they are.
+
+Resets
+------
+
+=============== =================================================================
+Port            Requirement
+=============== =================================================================
+``rst_n``       Asynchronous assertion, low for at least 6 ``clk`` cycles. It is
+                synchronised at the top and forces ``s_axis_tready`` and
+                ``m_axis_tvalid`` low from its first cycle.
+``noc_rst_n``   Synchronous to ``noc_clk``, low for at least 2 cycles. It clears
+                the slice valids only and never stops the core.
+=============== =================================================================
+
+Scan
+----
+
+Twelve chains shift at 100 MHz on both clock ports with ``scan_en`` high for
+the whole shift. Every chain is transparent from port to port (a chain of
+odd length ends in an inverter).
+
+========= ============================== ========== ======== ==========
+Chain     Registers                      Clock      In       Out
+========= ============================== ========== ======== ==========
+0 to 3    PE registers, tile row 0       ``clk``    west     east
+4         NoC registers, tile row 0      ``noc_clk`` west    east
+5 to 8    PE registers, tile row 1       ``clk``    west     east
+9         NoC registers, tile row 1      ``noc_clk`` west    east
+10        top registers west of tiles    ``clk``    west     west
+11        top registers east of tiles    ``clk``    east     east
+========= ============================== ========== ======== ==========
+
+The chains through a tile row pass its four tiles from west to east (966,
+966, 966 and 963 registers a tile for chains 0 to 3, 145 for the NoC
+chain). Chain 10 holds 556 registers and chain 11 holds 1,323. Shift ports
+have 4 ns of budget at each end.
+
+Memory BIST
 -----------
 
-The core ports count from the mean clock arrival at the top's registers.
-Core-clock inputs may arrive up to 450 ps after that edge and core-clock
-outputs are valid 550 ps before the next one. Every NoC register sits in a
-tile, so a NoC port counts from the clock's arrival at the ``noc_clk`` pin of
-the tile that it enters or leaves, in functional and in shift mode. NoC
-inputs may arrive 500 ps after that edge, and NoC outputs are valid 450 ps
-before the next one. Every port is timed with a BUFx4 driver and a 5 fF load.
-The timing models carry these references, so the chip's timer sees them as
-delays from the ``clk`` and ``noc_clk`` pins.
+Raise ``mbist_start`` while the library is idle (no library write packet in
+progress and no load running). The test runs March C- on both SRAMs and
+raises ``mbist_done`` within 6,000 cycles (2,565 cycles on the netlist), with
+``mbist_fail[1:0]`` naming the SRAM that miscompared. The test leaves every
+library word zero, so each context set must be written again afterwards.
 
-Placement at the chip
----------------------
+Supply
+------
 
-The NoC slices must line up with the bus above and below the cluster: slice c
-enters at the north edge over tile column c and leaves at the south edge at the
-same x. The ingress AXI4-Stream port is on the west edge and the egress port on
-the east edge.
+The macro's supply pins are the bump sites of a 50 um array, 16 of VDD and
+16 of VSS on M9. The bump columns stand at x = 25 + 50k um and the rows at
+y = 25 + 50j um, with VDD and VSS alternating along each column and from
+column to column. Under each column run three VDD and three VSS straps of
+1.6 um on M9, and each pin is a 16 um length of its own net's middle strap,
+taken as the bump pad. An M8 mesh (a pair every 5 um) and M7 straps
+distribute the supply to the tiles' M6 pins and the SRAMs' own straps.
 
-Power
------
+The drop budget at ``peak`` power is 0.4% inside a tile and 2.0% at the top,
+which together with the chip's share stays under 3% at 1.25 times ``peak``.
+Measured from ideal supplies at the bump sites, see the README for the
+release run's figures.
 
-The cluster's grid ends on M9 and is meant to be fed by a bump array at 50 um
-pitch with VDD and VSS alternating. The static IR drop budget inside the
-macro is 0.4% in the tile and 2.0% at the top at ``peak`` power, which uses
-up the 3% limit at 1.25 times ``peak`` power and leaves the chip's own grid
-nothing. The release run measured 0.33% and 0.82%, measured from ideal
-supplies on the macro's M9 pins.
+Pins and placement
+------------------
 
-Memory test
------------
+Signal pins lie on M4 on the west and east edges and on M5 on the north and
+south edges. The NoC slice of tile column c enters on the north edge
+straight over the column (``noc_in[144c+143:144c]``) and leaves on the south
+edge at the same x, so stacked clusters or the chip's NoC bus must line up
+with those pins. ``noc_clk``, ``noc_rst_n`` and ``rst_n`` enter in the middle
+of the north edge. The ingress stream and ``clk`` are on the west edge, the
+egress stream on the east edge. The macro owns M1 to M7 over its whole
+outline; the chip may route over it on M8 and M9 only where it leaves the
+supply straps free.
 
-``mbist_start`` may only be raised while no library write or load is running.
-The test leaves the context library cleared, so every set must be written
-again afterwards.
+Hand-off views
+--------------
+
+``make handoff`` writes ``build/handoff`` from the build of a release run
+and refuses a build without a passing sign-off run, the power runs or the
+own checks.
+
+=============================== ==================================================
+File                            Use
+=============================== ==================================================
+``cluster/cgra_cluster.gds``    Layout with the tiles merged; the SRAM cells are
+                                empty, since the kit has no SRAM layout
+``cluster/cgra_cluster.lef``    Abstract for placement and routing
+``cluster/cgra_cluster_*.lib``  Timing models at SS, TT and FF, each written with
+                                only its own corner loaded
+``cluster/cgra_cluster.v``,     Final netlist and parasitics of the top; read with
+``cluster/cgra_cluster.spef``   the tile's netlist and SPEF for each instance
+``cluster/*.sdc``               Constraints of modes func and shift
+``tile/``                       The tile's GDS, LEF, Liberty at SS, TT and FF,
+                                netlist and SPEF
+``power/report.txt``            The three power figures at SS with their bench
+                                runs and windows
+``ir/``                         Drop maps of both nets at both levels at
+                                ``peak`` power
+``MANIFEST``, ``SHA256SUMS``    What made each file, and checksums
+=============================== ==================================================
+
+The activity of the power runs is made again with ``make power-figures``.
+
+Known limits
+------------
+
+- The SRAMs have a typical-only view from the kit. Their timing carries
+  twice the derate of the other cells, and their power (2 mW each in
+  ``peak``) and drop are estimates.
+- Eight mutants of sign-off's draw survive the testbench (six in the tile,
+  two in the cluster). One is proved equivalent, one is caught only by the
+  tile NoC check of ``make test``, and six are argued unreachable at the
+  ports. The testbench README lists them with the reasons.
+- The NoC inputs' setup is the thinnest margin of the cluster (15.2 ps flat
+  at SS), on the path into the NoC slice's clock gate in tile r0_c0.

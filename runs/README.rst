@@ -23,6 +23,13 @@ C7    cluster  eco, GDS     +152.4 / +3.0             0              +8.7 / +81.
 C8    cluster  eco, GDS     +130.6 / +4.1             0              +10.6 / +81.1   0          0     44,566, 66.2%        `cluster_signoff_2`_
 T6    tile     sign-off     +30.8 / +88.0             0              +7.0 / +13.7    0          0     3,620, 72.3%         `tile_signoff_3`_
 C9    cluster  eco, GDS     +194.8 / +44.4            0              +9.9 / +9.7     0          0     44,188, 65.6%        `cluster_shift_noc`_
+T7    tile     final, GDS   +25.6 / +82.9             0              +9.1 / +9.4     0          0     3,633, 65.9%         `tile_outline`_
+C10   cluster  eco, GDS     +71.6 / +113.7            0              +10.1 / +45.0   0          4     48,269, 66.6%        `cluster_noc_budgets`_
+T8    tile     final, GDS   +43.7 / +94.6             0              +10.0 / +8.9    0          0     n/a, 64.4%           `hold_classes`_
+C11   cluster  eco, GDS     +100.7 / +52.0            0              +6.0 / +10.0    0          0     n/a, 67.0%           `hold_classes`_
+T9    tile     final, GDS   +43.3 / +94.3             0              +9.7 / +7.6     0          0     3,551, 64.4%         `hold_classes`_
+C12   cluster  eco, GDS     +97.8 / +24.3             0              +12.0 / +10.1   0          0     48,322, 66.7%        `hold_classes`_
+C13   cluster  eco, GDS     +146.4 / +30.9            0              +12.0 / +10.8   0          0     48,309, 66.7%        `release_2`_
 ===== ======== ============ ========================= ============== ============== ========== ===== ==================== ====================
 
 .. _tile_tree: tile_tree.rst
@@ -40,6 +47,11 @@ C9    cluster  eco, GDS     +194.8 / +44.4            0              +9.9 / +9.7
 .. _cluster_signoff_2: cluster_signoff_2.rst
 .. _cluster_shift_noc: cluster_shift_noc.rst
 .. _release_1: release_1.rst
+.. _release_2: release_2.rst
+.. _tile_outline: tile_outline.rst
+.. _cluster_noc_budgets: cluster_noc_budgets.rst
+.. _cluster_supply_bumps: cluster_supply_bumps.rst
+.. _hold_classes: hold_classes.rst
 
 T5 and C5 are the first runs with the tile's M6 straps centred (see the
 tile's sign-off record). Overflow is 0 where global routing ends with free
@@ -47,8 +59,19 @@ tracks on every edge that the adjusted capacity exceeds. The cluster's area
 counts the tiles and SRAMs. T3 was timed on pin loads alone (see its
 record), so its slack is not that of the layout.
 
-The released layouts are T6 and C9. ``make signoff`` rebuilt both from a
-clean checkout with the same final reports and signed both off
+T7 is the tile resized for 56% at the start of placement. C10 is the first
+cluster with supply pins at the bumps (its four markers were pin shapes past
+the end of a strap, fixed before C11) and with the NoC budgets counted from
+the registers in all four bounds, which sign-off's sdc check refused
+(`cluster_noc_budgets`_). T8 and C11 carry the new hold budgets and chain
+order, the dense M8 and M9 mesh (`cluster_supply_bumps`_) and the NoC
+bounds as they stand now. C12 repairs hold only after the clock balance,
+and T9 adds the slew repair of the scan enable tree. C13 differs from C12
+only by the north SRAM, stepped 48 nm down into the core, which the
+floorplan check asked for. T9 and C13 are the layouts of release 1.0
+(`release_2`_).
+
+T6 and C9 were signed off by ``make signoff`` from a clean checkout
 (`release_1`_); earlier whole runs of the cluster are in
 `cluster_signoff_1`_ (C7) and `cluster_signoff_2`_ (C8). The pictures of
-both final levels and the drop maps of that run are in ``pictures/``.
+both final levels and the drop maps are in ``pictures/``.
