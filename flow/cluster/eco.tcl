@@ -37,6 +37,15 @@ balance_clocks measure_routed start_edits route_edits $report 3
 # Timing on the balanced tree, the level's only hold repair, with 10 ps in
 # hand at the fast corner for the flat view, then the markers as the
 # database will be written
+# Sign-off extracts the fast corner with minimum RC and read 12 ps less hold
+# than this session on a core-clock port path (s_axis_tlast, -0.03 ps), so
+# the core clock keeps 6 ps more hold uncertainty here. The NoC paths keep
+# the constraints' own, since their inputs' setup is thin.
+foreach mode {func shift} {
+  set_mode $mode
+  set_clock_uncertainty -hold 14 [get_clocks [expr {$mode eq "func" ? "clk" : "scan_clk"}]]
+}
+set_mode func
 repair_routed_timing -setup_margin 0 -hold_margin 10 -extract_args [list -ext_model_file $rules -exact] \
   -hold_args {-max_buffer_percent 100}
 detailed_route -check_only -output_drc $out/reports/drc.rpt
