@@ -168,5 +168,5 @@ Known limits
   two in the cluster). One is proved equivalent, one is caught only by the
   tile NoC check of ``make test``, and six are argued unreachable at the
   ports. The testbench README lists them with the reasons.
-- The NoC inputs' setup is the thinnest margin of the cluster (15.2 ps flat
+- The NoC inputs' setup is the thinnest margin of the cluster (14.7 ps flat
   at SS), on the path into the NoC slice's clock gate in tile r0_c0.

@@ -30,6 +30,7 @@ C11   cluster  eco, GDS     +100.7 / +52.0            0              +6.0 / +10.
 T9    tile     final, GDS   +43.3 / +94.3             0              +9.7 / +7.6     0          0     3,551, 64.4%         `hold_classes`_
 C12   cluster  eco, GDS     +97.8 / +24.3             0              +12.0 / +10.1   0          0     48,322, 66.7%        `hold_classes`_
 C13   cluster  eco, GDS     +146.4 / +30.9            0              +12.0 / +10.8   0          0     48,309, 66.7%        `release_2`_
+C14   cluster  eco, GDS     +146.4 / +30.8            0              +18.6 / +11.0   0          0     48,339, 66.7%        `release_2`_
 ===== ======== ============ ========================= ============== ============== ========== ===== ==================== ====================
 
 .. _tile_tree: tile_tree.rst
@@ -68,8 +69,9 @@ order, the dense M8 and M9 mesh (`cluster_supply_bumps`_) and the NoC
 bounds as they stand now. C12 repairs hold only after the clock balance,
 and T9 adds the slew repair of the scan enable tree. C13 differs from C12
 only by the north SRAM, stepped 48 nm down into the core, which the
-floorplan check asked for. T9 and C13 are the layouts of release 1.0
-(`release_2`_).
+floorplan check asked for. Sign-off read C13's hold at -0.03 ps on one port
+path, and C14 repairs the core clock's hold with 6 ps more in hand. T9 and
+C14 are the layouts of release 1.0 (`release_2`_).
 
 T6 and C9 were signed off by ``make signoff`` from a clean checkout
 (`release_1`_); earlier whole runs of the cluster are in

@@ -38,34 +38,34 @@ Results
 
 Worst slack of the paths from ``noc_in`` and to ``noc_out`` in mode func,
 in ps. C9 is the last release layout with its constraints (tile pin
-reference), C9 again with the new constraints, and C13, the released layout
+reference), C9 again with the new constraints, and C14, the released layout
 with this change and those of ``hold_classes`` and ``cluster_supply_bumps``. The top view
 times the tiles by their models, the flat view both netlists.
 
 ============================== ======== ======== ========
-Check                          C9       C9, new  C13
+Check                          C9       C9, new  C14
 ============================== ======== ======== ========
-noc_in setup, top SS           193.1    74.9     30.9
-noc_in setup, flat SS          188.0    40.0     15.2
-noc_in hold, top FF            9.7      9.7      10.8
-noc_in hold, flat FF           13.9     91.3     73.3
+noc_in setup, top SS           193.1    74.9     30.8
+noc_in setup, flat SS          188.0    40.0     14.7
+noc_in hold, top FF            9.7      9.7      11.0
+noc_in hold, flat FF           13.9     91.3     73.1
 noc_out setup, top SS          109.2    109.2    135.6
 noc_out setup, flat SS         111.2    189.3    212.1
 noc_out hold, top FF           141.7    70.7     68.9
-noc_out hold, flat FF          136.5    57.9     43.2
-Hold buffers on NoC ports      950      950      1,671
+noc_out hold, flat FF          136.5    57.9     43.3
+Hold buffers on NoC ports      950      950      1,700
 ============================== ======== ======== ========
 
 Counted from the registers, C9's ``noc_in`` setup at SS would have been
 +40.0 ps flat, not the -100 ps estimated from the NoC tree's latency alone.
-The worst ``noc_in`` path in C13 ends at the enable of the NoC slice's
+The worst ``noc_in`` path in C14 ends at the enable of the NoC slice's
 clock gate in ``u_tile_r0_c0``, which is clocked ahead of the slice's
-registers. Its setup is the thinnest figure of the cluster, 15.2 ps flat at
-SS. The ``noc_in`` hold buffers grew from 950 to 1,671, because the tile now
+registers. Its setup is the thinnest figure of the cluster, 14.7 ps flat at
+SS. The ``noc_in`` hold buffers grew from 950 to 1,700, because the tile now
 allows 15 ps of early arrival on its NoC inputs where it allowed 30
 (``hold_classes``), so the top pads what the tile no longer does.
 
 The figures come from ``scripts/targets/timing.tcl`` with a query for the
 NoC ports added, run on the final databases and SPEFs of both levels. The
 shift mode was not queried for this table. The whole flat check of both
-modes passes on C13 (``release_2``).
+modes passes on C14 (``release_2``).

@@ -46,13 +46,13 @@ corners: 86.3 ps of skew at SS, 45.5 ps at FF.
 
 Left as they are, with their cause:
 
-- NoC ports at the top (1,671). The input's earliest arrival counts from
+- NoC ports at the top (1,700). The input's earliest arrival counts from
   the tile's ``noc_clk`` pin, which sign-off's ``sdc`` check requires, and
   the NoC registers sit 60.6 ps behind it at FF (``cluster_noc_budgets``).
-- Top ports (544, ``s_axis_tdata`` above all). Their earliest arrival is
+- Top ports (660, ``s_axis_tdata`` above all). Their earliest arrival is
   the registers' mean clock, and the ingress registers are clocked up to
   30 ps after it.
-- Tile outputs into the top's registers (206) and SRAM pins (52), from the
+- Tile outputs into the top's registers (262) and SRAM pins (78), from the
   remaining spread between the tiles' and the top's registers and the
   SRAMs' 50 ps hold.
 
@@ -74,28 +74,31 @@ Outputs                    0        117      117
 Total                      2,567    1,686    1,239
 ========================== ======== ======== ======================
 
-Cluster top, runs C9, C11 and C13:
+Cluster top, runs C9, C11 and C14:
 
 ========================== ======== ======== ======== ====================
-Class                      C9       C11      C13      Paths in C13
+Class                      C9       C11      C14      Paths in C14
 ========================== ======== ======== ======== ====================
-NoC ports                  950      1,411    1,671    578
+NoC ports                  950      1,411    1,700    581
 Tile to tile               6        705      0        0
-Shift paths                592      19       19       17
-Top ports                  740      553      544      192
-SRAM pins                  75       156      52       40
-Tiles to top registers     243      219      206      135
-Top register to register   10       3        33       42
-Total                      2,616    3,066    2,525    1,004
+Shift paths                592      19       47       39
+Top ports                  740      553      660      209
+SRAM pins                  75       156      78       52
+Tiles to top registers     243      219      262      139
+Top register to register   10       3        136      548
+Total                      2,616    3,066    2,883    1,567
 ========================== ======== ======== ======== ====================
 
 Over the cluster, with eight tile copies, the hold buffers fell from 23,152
-to 16,013. Hold slack stays positive at FF in both modes: +7.6 ps in the
-tile and +10.8 ps at the top in the flow's reports.
+to 16,371. Hold slack stays positive at FF in both modes: +7.6 ps in the
+tile and +11.0 ps at the top in the flow's reports. C14 repairs the top's
+core-clock paths with 6 ps more hold uncertainty than the constraints,
+because sign-off's fast-corner extraction read C13's worst port path at
+-0.03 ps. That cost 358 cells, most of them on the top's own register
+paths.
 
 A buffer counts in the class of the path that it was inserted for, traced
 through buffers only. A path is an endpoint, and the counts come from the
 final databases. The tile pins' arrivals are from the top's SPEF at SS and
-FF. The skew figures are from ``make check-targets`` on C12; C13 differs
-from C12 only by the north SRAM, 48 nm lower, and its flat figures are in
-``release_2``.
+FF. The skew figures are from ``make check-targets`` on C12, and the flat
+figures of C14 are in ``release_2``.
