@@ -39,7 +39,8 @@ Maps of the drop at the top, scaled to the top's 2% (12.6 mV), with the
 tiles drawn dark:
 
 - before: ``pictures/ir_cgra_cluster_VDD.png`` and
-  ``pictures/ir_cgra_cluster_VSS.png`` (C9, whole straps)
+  ``pictures/ir_cgra_cluster_VSS.png`` at commit ``ccb82aa`` (C9, whole
+  straps; the files now hold the release run's maps)
 - bump pins, single strap: ``pictures/ir_cluster_bumps_single_strap_VDD.png``
   and ``pictures/ir_cluster_bumps_single_strap_VSS.png``
 - bump pins, dense mesh: ``pictures/ir_cluster_bumps_mesh_VDD.png`` and

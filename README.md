@@ -12,59 +12,67 @@ crosses the cluster with one register in every tile.
 
 ## Status
 
-Both levels are signed off. `make signoff`, run from a clean checkout of
-commit `ccb82aa`, rebuilt both levels from the RTL to GDS, gave SIGNOFF PASS
-on the tile and then on the cluster, and passed every check of the project's
-own (record [runs/release_1.rst](runs/release_1.rst), figures in
-[runs/signoff.csv](runs/signoff.csv)). The released layouts are runs T6
-(tile) and C9 (cluster) on the frozen RTL (commit `03e00b1`). The tile is
-71.82 um square (5,158 um2) and the cluster 380.05 by 180.36 um (68,546
-um2), with eight tiles and two SRAMs. [signoff/pending](signoff/pending) has
-no open item.
+Release 1.0. Both levels are signed off on the layouts T9 (tile) and C14
+(cluster), built from the frozen RTL (commit `03e00b1`) at commit
+`d38da04`. In a clean clone beside the project, `make signoff` rebuilt both
+levels from the RTL to GDS and gave SIGNOFF PASS on the tile (27
+items); the cluster then failed one hold item by 0.03 ps, which the ECO
+stage of commit `d38da04` fixed, and the same clone, moved to that commit,
+rebuilt the cluster and gave SIGNOFF PASS (29 items), `lock`
+included. Every check of the project's own passed. The record is
+[runs/release_2.rst](runs/release_2.rst), the figures
+[runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending)
+has no open item.
 
-The clone stood outside the project's folder, so sign-off's `lock` check had
-no lock to read there; it passed in the working tree on the same files.
-Later commits change only the testbench, the test scripts, CI and the
-documents, and the function checks ran again on them (see the record).
+Not done: no run with `signoff run ... --release` was made, because the
+hold fix came late in the session, so the `record` check was not judged
+against a committed record by sign-off itself. The tile is 75.33 um square
+(5,675 um2) and the cluster 393.93 by 187.11 um (73,708 um2), inside the
+die-area goals.
 
-Known weaknesses: five tile mutants and two cluster mutants survive in
-sign-off's draw, each argued unreachable at the ports in
-[tb/README.rst](tb/README.rst) and none proved; a sixth (a NoC payload bit)
-is caught only by the tile-pin check of `make test`, which sign-off's bench
-may not hold. The SRAM figures rest on the kit's typical-only view. The
-tile's `rtl` check rests on random cycles for 17 of its 12,559 compare
-points. The worst hold is +6.6 ps in the tile and +6.8 ps at the top, so
-any later change must be judged by a sign-off run.
+Known weaknesses: eight mutants of sign-off's draw survive (six in the tile,
+two in the cluster). One is proved equivalent, one (a NoC payload bit) is
+caught only by the tile-pin check of `make test`, and six are argued
+unreachable at the ports in [tb/README.rst](tb/README.rst); directed port
+sequences for each found no difference. The SRAM figures rest on the kit's
+typical-only view. The tile's `rtl` check rests on random cycles for 17 of
+its 12,559 compare points. The worst hold is +6.9 ps in the tile and
++6.3 ps at the top, and the NoC inputs' setup is +14.7 ps flat at SS,
+so any later change must be judged by a sign-off run. The NoC inputs still
+carry 1,700 hold buffers at the top, because sign-off reads their earliest
+arrival at the tile pins ([runs/cluster_noc_budgets.rst](runs/cluster_noc_budgets.rst)).
 
 Records of every run are in [runs/](runs/README.rst).
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) unless stated, all from the release run
-(record `release_1`, commit `ccb82aa`, layouts T6 and C9). "Sign-off" is the
-`signoff` command; "own" is one of the project's scripts under `scripts/`.
+(record `release_2`, commit `d38da04`, layouts T9 and C14). "Sign-off" is
+the `signoff` command; "own" is one of the project's scripts under
+`scripts/`.
 
 | Target | Limit | Tile | Cluster | Source |
 |---|---|---|---|---|
-| Core clock | 1.25 ns, setup slack >= 0 | +47.4 ps | +45.3 ps | sign-off |
-| NoC clock | 1.0 ns | met | met | sign-off |
-| Hold at FF | >= 0 | +6.6 ps | +6.8 ps (func and shift) | sign-off |
-| Flat timing across both levels | setup and hold >= 0 | | +36.3 ps setup SS, +6.9 ps hold FF | own |
-| Port budgets | 450 / 550 ps core, 500 / 450 ps NoC | 50% / 65% split | passes `sdc` | sign-off |
-| Core insertion | <= 600 ps | 190 ps mean | 524.3 ps (SS), 300.9 ps (FF) flat | sign-off (tile); own (cluster) |
-| Core skew | <= 100 ps | 31.0 ps | 79.3 ps (SS), 63.4 ps (FF) flat | same |
+| Core clock | 1.25 ns, setup slack >= 0 | +56.7 ps | +31.5 ps | sign-off |
+| NoC clock | 1.0 ns | met | met, +14.7 ps flat on `noc_in` | sign-off, own |
+| Hold at FF | >= 0 | +6.9 ps | +6.3 ps (func and shift) | sign-off |
+| Flat timing across both levels | setup and hold >= 0 | | +14.7 ps setup SS, +9.7 ps hold FF | own |
+| Port budgets | 450 / 550 ps core, 500 / 450 ps NoC, from the registers | 50% / 65% split | passes `sdc` | sign-off, own |
+| Core insertion | <= 600 ps | 207 ps mean | 540.0 ps (SS), 307.6 ps (FF) flat | sign-off (tile); own (cluster) |
+| Core skew | <= 100 ps | 15.5 ps | 91.5 ps (SS), 44.0 ps (FF) flat | same |
 | Throughput | 32 FMA per cycle | | 32.0 | bench `full_load`, sign-off `goals` |
-| Idle standard-cell power | <= 15% of full load | | 5.9% (2.49 of 42.2 mW) | own, routed netlists |
-| Four tiles without context | <= 58% of full load | | 54.7% | own, routed netlists |
+| Idle standard-cell power | <= 15% of full load | | 5.9% (2.52 of 42.68 mW) | own, routed netlists |
+| Four tiles without context | <= 58% of full load | | 54.6% | own, routed netlists |
 | NoC idle in the power runs | 0 toggles | | 0 | own |
 | Flops behind a clock gate | >= 92% | | 99.62% | own, final netlists |
-| SLVT cells | <= 35% | | 4.7% | own, final netlists |
-| Leakage | <= 5% of full load | | 2.82% | own, final netlists |
-| Static drop at `peak` | 0.4% tile, 2.0% top | 0.33% | 0.82% | sign-off; maps in `runs/pictures` |
-| Channels between tiles | <= 12 um, no cells | | 10.164 um, empty | own, final DEF |
-| Tile utilization at floorplan | 56% | 55.7% | | own |
+| SLVT cells | <= 35% | | 4.9% | own, final netlists |
+| Leakage | <= 5% of full load | | 2.81% | own, final netlists |
+| Static drop at `peak`, bumps as sources | 0.4% tile, 2.0% top | 0.22% | 1.21% (VSS), 1.06% (VDD) | sign-off; maps in `runs/pictures` |
+| Channels between tiles | <= 12 um, no cells | | 10.11 um, empty | own, final DEF |
+| Tile utilization at the start of placement | 56% | 55.9% | | own |
+| Die area | tile 5,560 to 5,800 um2, cluster <= 76,000 um2 | 5,675 um2 | 73,708 um2 | sign-off `goals` |
+| Hold buffers | | 1,686 | 2,883 (16,371 in all) | own |
 | Mutants | 26 of 30, 14 of 20 | 26, 18 | 29, 19 | sign-off |
-| Coverage | 90% lines and branches | 99.3% / 99.3% | 99.4% / 99.0% | sign-off |
 
 The SRAM figures rest on the kit's typical-only fakeram view, so the power,
 drop and SRAM timing figures are estimates. The power ratios leave the SRAMs'
@@ -88,11 +96,15 @@ checks.
 
 `make all` builds both levels to GDS, and `make signoff` rebuilds everything
 from a clean checkout and runs the sign-off of the tile, then the cluster, then
-the project's own checks. `make handoff` collects the cluster's GDS, abstract,
-timing models at three corners, netlists, parasitics and constraints in
-`build/handoff` (see [doc/integration.rst](doc/integration.rst)). Results go to `build/`, which should be a link to a
-folder of your own outside the checkout. The tools behind each step, their
-versions and their notes are in [tools/README.rst](tools/README.rst).
+the project's own checks (`SIGNOFF_ARGS=--record` writes the record,
+`SIGNOFF_JOBS` sets the jobs). After a release run, `make handoff` writes
+`build/handoff`: the GDS, abstract LEF, timing models at SS, TT and FF,
+netlists, SPEF and constraints of both levels, the three power figures, the
+drop maps, a manifest and checksums (see
+[doc/integration.rst](doc/integration.rst)). Results go to `build/`, which
+should be a link to a folder of your own outside the checkout. The tools
+behind each step, their versions and their notes are in
+[tools/README.rst](tools/README.rst).
 
 The project needs the installed `signoff` command for sign-off, and the ASAP7
 platform with its fakeram views under `$FLOW_HOME` (default
@@ -104,8 +116,8 @@ platform with its fakeram views under `$FLOW_HOME` (default
 |---|---|
 | [doc/plan.rst](doc/plan.rst) | The specification: data flow, PE, tile, top, clocks, resets, test, floorplan, power and sizing |
 | [doc/interface.rst](doc/interface.rst) | Ports, packets, configuration word, arithmetic, resets and memory test |
-| [doc/design_review.rst](doc/design_review.rst) | Failing cases found in the plan, their fixes and covering tests |
-| [doc/integration.rst](doc/integration.rst) | What the chip must provide around the cluster |
+| [doc/design_review.rst](doc/design_review.rst) | Failing cases found in the plan and the layouts, their fixes and covering tests |
+| [doc/integration.rst](doc/integration.rst) | What the chip provides around the cluster and what it receives |
 | [flow/README.rst](flow/README.rst) | Layout flow, floorplans, grids, scan and clock trees |
 | [runs/README.rst](runs/README.rst) | Table of layout runs and their records |
 | [tb/README.rst](tb/README.rst) | Testbench runs and what each covers |
