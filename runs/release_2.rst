@@ -101,3 +101,9 @@ compare points and passed those 17 (bits of the FMA's stage-2 fraction) on
 gives their reasons; 104 is proved equivalent. The SRAMs' power, drop and
 timing come from a typical-only view and are estimates. The cluster's
 tile power in sign-off is each copy's own run.
+
+CI ran locally in a clean clone of commit ``42b20a2`` (``CI=true bash
+.ci/run`` with an empty home folder): 14 of 14 steps passed in 10.3
+minutes. An earlier local run at ``d38da04``'s parent failed the cluster's
+floorplan check (the north SRAM 18 nm past the core), which commit
+``0c728a9`` fixed.
