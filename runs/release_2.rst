@@ -104,6 +104,6 @@ tile power in sign-off is each copy's own run.
 
 CI ran locally in a clean clone of commit ``42b20a2`` (``CI=true bash
 .ci/run`` with an empty home folder): 14 of 14 steps passed in 10.3
-minutes. An earlier local run at ``d38da04``'s parent failed the cluster's
-floorplan check (the north SRAM 18 nm past the core), which commit
-``0c728a9`` fixed.
+minutes. An earlier local run, before commit ``0c728a9``, failed the
+cluster's floorplan check (the north SRAM 18 nm past the core), which that
+commit fixed.
