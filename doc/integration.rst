@@ -6,6 +6,9 @@ hardened tiles and two library SRAMs inside. The chip provides two clocks,
 two resets, the scan and test pins, a bump array for the supply and the
 NoC bus above and below the macro. ``make handoff`` builds everything the
 chip receives from the build of a release run (see Hand-off views below).
+Release 1.0 is the layouts T9 (tile) and C14 (cluster), signed off with
+``--release`` at both levels in the release run of commit ``ab0addc``
+(``runs/release_3.rst``).
 
 Clocks
 ------

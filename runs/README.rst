@@ -49,6 +49,7 @@ C14   cluster  eco, GDS     +146.4 / +30.8            0              +18.6 / +11
 .. _cluster_shift_noc: cluster_shift_noc.rst
 .. _release_1: release_1.rst
 .. _release_2: release_2.rst
+.. _release_3: release_3.rst
 .. _tile_outline: tile_outline.rst
 .. _cluster_noc_budgets: cluster_noc_budgets.rst
 .. _cluster_supply_bumps: cluster_supply_bumps.rst
@@ -71,7 +72,9 @@ and T9 adds the slew repair of the scan enable tree. C13 differs from C12
 only by the north SRAM, stepped 48 nm down into the core, which the
 floorplan check asked for. Sign-off read C13's hold at -0.03 ps on one port
 path, and C14 repairs the core clock's hold with 6 ps more in hand. T9 and
-C14 are the layouts of release 1.0 (`release_2`_).
+C14 are the layouts of release 1.0 (`release_2`_). The release run rebuilt
+them unchanged from a clean clone and signed them off with ``--release``
+(`release_3`_).
 
 T6 and C9 were signed off by ``make signoff`` from a clean checkout
 (`release_1`_); earlier whole runs of the cluster are in

@@ -13,22 +13,21 @@ crosses the cluster with one register in every tile.
 ## Status
 
 Release 1.0. Both levels are signed off on the layouts T9 (tile) and C14
-(cluster), built from the frozen RTL (commit `03e00b1`) at commit
-`d38da04`. In a clean clone beside the project, `make signoff` rebuilt both
-levels from the RTL to GDS and gave SIGNOFF PASS on the tile (27
-items); the cluster then failed one hold item by 0.03 ps, which the ECO
-stage of commit `d38da04` fixed, and the same clone, moved to that commit,
-rebuilt the cluster and gave SIGNOFF PASS (29 items), `lock`
-included. Every check of the project's own passed. The record is
-[runs/release_2.rst](runs/release_2.rst), the figures
-[runs/signoff.csv](runs/signoff.csv). [signoff/pending](signoff/pending)
-has no open item.
-
-Not done: no run with `signoff run ... --release` was made, because the
-hold fix came late in the session, so the `record` check was not judged
-against a committed record by sign-off itself. The tile is 75.33 um square
-(5,675 um2) and the cluster 393.93 by 187.11 um (73,708 um2), inside the
-die-area goals.
+(cluster), built from the frozen RTL (commit `03e00b1`). The release run
+was one uninterrupted `make signoff SIGNOFF_ARGS=--release` in a clean
+clone of commit `ab0addc` beside the project: it rebuilt both levels from
+the RTL to GDS and gave SIGNOFF PASS with `--release` on the tile (28
+items) and on the cluster (30 items), `lock` and `record` included, and
+every check of the project's own passed. `make handoff` then built the
+hand-off from that build. The record is
+[runs/release_3.rst](runs/release_3.rst). The figures in
+[runs/signoff.csv](runs/signoff.csv) were written by the `--record` run
+that first signed off these layouts
+([runs/release_2.rst](runs/release_2.rst)); the release run's `record`
+check compared its own figures with them, and they are equal.
+[signoff/pending](signoff/pending) has no open item. The tile is 75.33 um
+square (5,675 um2) and the cluster 393.93 by 187.11 um (73,708 um2),
+inside the die-area goals.
 
 Known weaknesses: eight mutants of sign-off's draw survive (six in the tile,
 two in the cluster). One is proved equivalent, one (a NoC payload bit) is
@@ -47,7 +46,7 @@ Records of every run are in [runs/](runs/README.rst).
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) unless stated, all from the release run
-(record `release_2`, commit `d38da04`, layouts T9 and C14). "Sign-off" is
+(record `release_3`, commit `ab0addc`, layouts T9 and C14). "Sign-off" is
 the `signoff` command; "own" is one of the project's scripts under
 `scripts/`.
 
