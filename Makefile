@@ -50,7 +50,7 @@ $(shell mkdir -p build)
 .PHONY: all signoff handoff tile cluster tile-synth tile-floorplan tile-place tile-abstract tile-equiv \
   tile-cts tile-grt tile-route tile-final tile-gds \
   cluster-synth cluster-floorplan cluster-place cluster-cts cluster-grt cluster-route cluster-eco cluster-final \
-  cluster-gds pictures clean FORCE
+  cluster-gds pictures clean check-equiv-final FORCE
 .DELETE_ON_ERROR:
 
 all: tile cluster
@@ -149,6 +149,17 @@ $(TILE)/equiv/inputs.sha: $(TILE)/place/cgra_tile.v $(TILE)/synth/cgra_tile.v $(
 	$(call stamp,$(TILE_LEVEL))
 
 $(TILE)/place/cgra_tile.v: $(TILE)/place/cgra_tile.odb
+
+# Final netlist against the RTL in the same way: a whole proof of the routed
+# tile, where sign-off's rtl check leaves some compare points to random cycles
+$(TILE)/equiv_final/inputs.sha: $(TILE)/final/cgra_tile.v $(TILE)/synth/cgra_tile.v $(RTL_FILES) tools/prove.sh FORCE
+	$(call stamp,$(TILE_LEVEL))
+
+$(TILE)/equiv_final/verdict.txt: $(TILE)/equiv_final/inputs.sha
+	$(TILE_LEVEL) $(call prove,$(TILE)/final/cgra_tile.v,$(TILE)/synth/hints,$(TILE)/equiv_final/check) > $@
+
+check-equiv-final: $(TILE)/equiv_final/verdict.txt
+	@cat $<
 
 $(TILE)/equiv/verdict.txt: $(TILE)/equiv/inputs.sha
 	$(TILE_LEVEL) $(call prove,$(TILE)/place/cgra_tile.v,$(TILE)/synth/hints,$(TILE)/equiv/check) > $@
@@ -273,7 +284,8 @@ $(CLUSTER)/abstract/cgra_cluster_%.lib: $(CLUSTER)/abstract/views.sdc
 # levels check reads under build/signoff, the cluster's run, then the checks
 # that sign-off does not make
 SCRIPT_CHECKS := check-scan-shift check-four-state check-mbist-netlist power-runs \
-  check-targets check-hold-classes ir-maps targets-faults hold-classes-faults
+  check-targets check-hold-classes ir-maps targets-faults hold-classes-faults \
+  check-equiv-final
 
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=

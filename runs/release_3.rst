@@ -72,9 +72,16 @@ cover the 45 files.
 The excerpts are in ``excerpts/release_3_tile.txt``,
 ``excerpts/release_3_cluster.txt`` and ``excerpts/release_3_checks.txt``.
 
-What this run leaves as it was. The tile's ``rtl`` check proved all but 17
-of 12,559 compare points and passed those 17 (bits of the FMA's stage-2
-fraction) on 20,000 random cycles only. The mutant survivors are tile 3, 8,
+After the run, ``make check-equiv-final`` (added to the own checks after
+this run, so not part of it) ran on the same build: the equivalence
+checker proved the final tile netlist equal to the RTL with ``scan_en``
+held low, in 7 s, with no compare point left open. The instances it set
+aside are the 69,448 filler cells and 827 tap cells, which have no logic.
+Sign-off's ``rtl`` check on the tile proved all but 17 of its 12,559
+compare points and passed those 17 (bits of the FMA's stage-2 fraction)
+on 20,000 random cycles; the proof above covers them.
+
+What this run leaves as it was. The mutant survivors are tile 3, 8,
 25, 27, 101 and 104 and cluster 13 and 107, as in ``release_2``; 104 is
 proved equivalent by the equivalence checker, and the testbench README
 gives the reasons for the rest, which are argued, not proved. The SRAMs'

@@ -34,8 +34,10 @@ two in the cluster). One is proved equivalent, one (a NoC payload bit) is
 caught only by the tile-pin check of `make test`, and six are argued
 unreachable at the ports in [tb/README.rst](tb/README.rst); directed port
 sequences for each found no difference. The SRAM figures rest on the kit's
-typical-only view. The tile's `rtl` check rests on random cycles for 17 of
-its 12,559 compare points. The worst hold is +6.9 ps in the tile and
+typical-only view. Sign-off's `rtl` check on the tile rests on random cycles for
+17 of its 12,559 compare points; the project's own proof of the final tile
+netlist against the RTL (`make check-equiv-final`, run on the release
+build after the release run) leaves none open. The worst hold is +6.9 ps in the tile and
 +6.3 ps at the top, and the NoC inputs' setup is +14.7 ps flat at SS,
 so any later change must be judged by a sign-off run. The NoC inputs still
 carry 1,700 hold buffers at the top, because sign-off reads their earliest
