@@ -89,3 +89,8 @@ power, drop and timing come from a typical-only view and are estimates.
 The cluster's tile power in sign-off is each copy's own run. Margins are
 thin: skew 91.5 of 100 ps at SS, hold 6 to 7 ps, ``noc_in`` setup
 +14.7 ps flat.
+
+CI ran locally in a clean clone of commit ``6736b20``, the commit with this
+record (``CI=true bash .ci/run`` with an empty home folder): 14 of 14 steps
+passed in 10.5 minutes. The later commit that adds ``check-equiv-final``
+changes no step of CI.
