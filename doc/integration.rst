@@ -54,9 +54,8 @@ of the same corner (105.7 ps at SS, 76.6 ps at TT, 60.6 ps at FF). The
 cluster also holds the two bounds that sign-off reads at the tile pin: NoC
 inputs may change from the tile pin's clock on, 60.6 ps earlier at FF than
 the registers' mean, and NoC outputs are valid 450 ps before the tile pin's
-next edge. The cluster's SDCs source sign-off's port-budget helper, so the
-chip team should take the budgets from this table and the models, not run
-the SDCs as they are.
+next edge. The hand-off's SDCs hold these budgets as numbers for each
+corner (see Constraints below).
 
 Resets
 ------
@@ -149,9 +148,10 @@ File                            Use
                                 only its own corner loaded
 ``cluster/cgra_cluster.v``,     Final netlist and parasitics of the top; read with
 ``cluster/cgra_cluster.spef``   the tile's netlist and SPEF for each instance
-``cluster/*.sdc``               Constraints of modes func and shift
+``cluster/*.sdc``               Constraints of modes func and shift, one file
+                                for each corner (see Constraints below)
 ``tile/``                       The tile's GDS, LEF, Liberty at SS, TT and FF,
-                                netlist and SPEF
+                                netlist, SPEF and constraints
 ``power/report.txt``            The three power figures at SS with their bench
                                 runs and windows
 ``ir/``                         Drop maps of both nets at both levels at
@@ -160,6 +160,25 @@ File                            Use
 =============================== ==================================================
 
 The activity of the power runs is made again with ``make power-figures``.
+
+Constraints
+-----------
+
+Each level has one SDC for every mode and corner, such as
+``cgra_cluster.func.SS.sdc``, to be read with the Liberty of that corner.
+They are the project's own constraints with every port budget written as
+a delay in ps, measured on the final layouts from the register that the
+budget counts from, so they source nothing. The cluster's files are meant
+for its netlist with the tile's netlist and SPEF under each of the eight
+instances, and the tile's for the tile alone. With those inputs every port
+path gets the slack of the project's own timing, within 1 ps at every mode
+and corner (``make check-handoff-sdc``). An output's delay also holds the
+pessimism that the project's timing credits between its launching register
+and the reference register, so outputs of one budget differ by up to 46 ps
+at the cluster. Where the cluster is placed as its timing models, no SDC is
+needed for it. The numbers fit only the layouts handed off with them. How
+they are made and checked is described in Standalone constraints of the
+hand-off.
 
 Known limits
 ------------
