@@ -34,17 +34,17 @@ proc route_edits {} {
 set report [open $out/reports/balance.txt w]
 balance_clocks measure_routed start_edits route_edits $report 3
 
+# Port budgets again, now that the tree is balanced and the wires are
+# extracted. The SDCs were read on the routed database before either, and
+# the helper then took rst_tile_delay_q[1] for the register nearest the
+# mean. Its early arrival at FF lies 8 ps after that of the register nearest
+# the balanced mean, so the core inputs' hold read 8 ps better here than at
+# sign-off.
+read_built_modes
+
 # Timing on the balanced tree, the level's only hold repair, with 10 ps in
 # hand at the fast corner for the flat view, then the markers as the
 # database will be written
-# Sign-off extracts the fast corner with minimum RC and read 12 ps less hold
-# than this session on a core-clock port path (s_axis_tlast, -0.03 ps), so
-# the core clock keeps 6 ps more hold uncertainty here. The NoC paths keep
-# the constraints' own, since their inputs' setup is thin.
-foreach mode {func shift} {
-  set_mode $mode
-  set_clock_uncertainty -hold 14 [get_clocks [expr {$mode eq "func" ? "clk" : "scan_clk"}]]
-}
 set_mode func
 repair_routed_timing -setup_margin 0 -hold_margin 10 -extract_args [list -ext_model_file $rules -exact] \
   -hold_args {-max_buffer_percent 100}
