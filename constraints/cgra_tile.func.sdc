@@ -32,14 +32,16 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # A tile-to-tile cycle allows 35% of the period inside the sending tile and 50%
-# inside the receiving one. For hold, the clock pins of neighbouring tiles
-# lie up to 45 ps apart at the fast corner, early launch against late capture
-# (cluster run C9, both clocks). The sending tile holds its outputs 30 ps
-# past its mean clock, which its clock-to-output path nearly gives by itself,
-# and the receiving tile takes the other 15 ps. Control inputs come from the
-# top's registers and keep 30 ps of early arrival.
+# inside the receiving one. For hold, the sending tile holds its outputs 30 ps
+# past its mean clock and the receiving tile takes its inputs 10 ps after its
+# own, which leaves 20 ps for the clock pins of neighbouring tiles, early
+# launch against late capture with the shared part of the cluster's tree
+# credited. Neighbours in a row come to 12 ps at the fast corner. Neighbours
+# in a column share only the tree's root and come to 25 ps (cluster run C20),
+# which the outputs' own delay past the 30 ps covers at the cluster. Control
+# inputs come from the top's registers and keep 30 ps of early arrival.
 set sender_hold 30
-set early_input -15
+set early_input 10
 set control_early -30
 
 # Core-clock ports

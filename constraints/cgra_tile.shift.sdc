@@ -29,14 +29,11 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # The functional split applies to shift as well, 35% of the period inside the
-# sending tile and 50% inside the receiving one. For hold, the clock pins of neighbouring tiles
-# lie up to 45 ps apart at the fast corner, early launch against late capture
-# (cluster run C9, both clocks). The sending tile holds its outputs 30 ps
-# past its mean clock, which its clock-to-output path nearly gives by itself,
-# and the receiving tile takes the other 15 ps. Control inputs come from the
-# top's registers and keep 30 ps of early arrival.
+# sending tile and 50% inside the receiving one, and 30 ps held by the sender
+# and 10 ps of late arrival at the receiver for hold. Control inputs come
+# from the top's registers and keep 30 ps of early arrival.
 set sender_hold 30
-set early_input -15
+set early_input 10
 set control_early -30
 
 # Core-clock ports

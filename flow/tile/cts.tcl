@@ -11,6 +11,98 @@ read_db $build/place/$design.odb
 read_modes $corners
 set_mode func
 
+# NoC tree by hand: the slice's clock gate feeds one leaf buffer for each
+# quarter of the NoC column, by height, and the two registers ahead of the
+# gate get two buffers, as deep as the gate and a leaf. The tree builder
+# made five levels (150 ps at the slow corner) for the 145 NoC registers,
+# and the cluster pays the tile's NoC latency in hold buffers on every NoC
+# input, since those count from the tile's noc_clk pin.
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+proc new_clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc new_buffer {name master x y input} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set net [new_clock_net $name]
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+proc centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [[$pin getInst] getLocation] px py
+    set x [expr {$x + $px / double([llength $pins])}]
+    set y [expr {$y + $py / double([llength $pins])}]
+  }
+  return [list [expr {round($x)}] [expr {round($y)}]]
+}
+
+# Past the port's input buffer
+set noc_net [$block findNet noc_clk]
+while {[llength [$noc_net getITerms]] == 1} {
+  set port_buffer [[lindex [$noc_net getITerms] 0] getInst]
+  if {![string match BUF* [[$port_buffer getMaster] getName]]} {
+    break
+  }
+  set noc_net [[$port_buffer findITerm Y] getNet]
+}
+set noc_gate {}
+set direct {}
+foreach pin [$noc_net getITerms] {
+  if {[string match ICG* [[[$pin getInst] getMaster] getName]]} {
+    set noc_gate [$pin getInst]
+  } elseif {[$pin isInputSignal]} {
+    lappend direct $pin
+  }
+}
+if {$noc_gate eq {}} {
+  error "no clock gate on the NoC clock"
+}
+set gated_net [[$noc_gate findITerm GCLK] getNet]
+set payload {}
+foreach pin [$gated_net getITerms] {
+  if {[$pin isInputSignal]} {
+    lappend payload [list $pin {*}[[$pin getInst] getLocation]]
+  }
+}
+set payload [lsort -integer -index 2 $payload]
+set column_x [lindex [centre [lmap sink $payload {lindex $sink 0}]] 0]
+foreach sink $payload {
+  [lindex $sink 0] disconnect
+}
+set noc_tree_nets {}
+set quarter [expr {int(ceil([llength $payload] / 4.0))}]
+for {set leaf_index 0} {$leaf_index < 4} {incr leaf_index} {
+  set group [lmap sink [lrange $payload [expr {$leaf_index * $quarter}] [expr {($leaf_index + 1) * $quarter - 1}]] {lindex $sink 0}]
+  set leaf_net [new_buffer noc_clk_leaf$leaf_index $buffer_master $column_x [lindex [centre $group] 1] $gated_net]
+  foreach pin $group {
+    $pin connect $leaf_net
+  }
+  lappend noc_tree_nets [$leaf_net getName]
+}
+foreach pin $direct {
+  $pin disconnect
+}
+lassign [centre $direct] x y
+set first [new_buffer noc_clk_balance0 $buffer_master $x $y $noc_net]
+set second [new_buffer noc_clk_balance1 $buffer_master $x $y $first]
+foreach pin $direct {
+  $pin connect $second
+}
+lappend noc_tree_nets [$first getName] [$second getName]
+detailed_placement
+set_cts_config -skip_nets noc_clk
+
 # Trees of BUFx12 in low Vt. In regular Vt the core tree took 272 ps at the
 # slow corner, over the tile's 250 ps, and in low Vt 226 ps. The skew bound
 # is the tile's share of the cluster's (40 ps), and the sink slew keeps the
@@ -20,6 +112,9 @@ clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -max_skew 30 \
   -max_slew 50
+
+set_dont_touch [get_nets $noc_tree_nets]
+set_dont_touch [get_cells {noc_clk_leaf* noc_clk_balance*}]
 
 # Port budgets follow the tree from here on
 read_built_modes

@@ -54,9 +54,12 @@ add_pdn_connect -grid tile -layers {M2 M5}
 add_pdn_connect -grid tile -layers {M5 M6}
 pdngen
 
-# West edge, north to south: PE row 0, then clock, reset, sequencer
+# West edge, north to south: PE row 0, then both clocks, reset, sequencer
 # control and scan enable in the middle, then PE row 1. Scan inputs close
-# each row's group, so that chains 0 and 1 run in the north half.
+# each row's group, so that chains 0 and 1 run in the north half. The
+# clock pins sit at the middle of the edge, because the cluster feeds tile
+# row 0 from the north margin and row 1 from the south margin and matches
+# the two by mirror symmetry.
 set middle [expr {$die_side / 2}]
 set edge_gap 1.0
 set centre_gap 3.0
@@ -74,9 +77,9 @@ set row1 [concat \
   [bus_bits res_in 36 71] \
   {scan_in[3]}]
 set control [concat \
-  scan_en rst ctl_swap [bus_bits ctl_slot 0 2] ctl_active \
-  clk \
-  ctl_drained [bus_bits ctl_error 0 1] {scan_in[4]}]
+  scan_en rst ctl_swap [bus_bits ctl_slot 0 2] \
+  clk noc_clk \
+  ctl_active ctl_drained [bus_bits ctl_error 0 1] {scan_in[4]}]
 
 place_pin_group $row0 west M4 [expr {$die_side - $edge_gap}] [expr {$middle + $centre_gap}]
 place_pin_group $control west M4 [expr {$middle + $centre_gap - 0.5}] [expr {$middle - $centre_gap + 0.5}]
@@ -100,12 +103,12 @@ for {set chain 0} {$chain < 5} {incr chain} {
 place_pins_opposite $east_pairs east M4
 
 # North edge, west to east: PE column 0, the NoC slice in the middle with
-# its clock and reset, then PE column 1
+# its reset, then PE column 1
 set noc_half 8.0
 set column0 [interleave [bus_bits link_n_in 0 33] [bus_bits link_n_out 0 33]]
 set column1 [interleave [bus_bits link_n_in 34 67] [bus_bits link_n_out 34 67]]
 place_pin_group $column0 north M5 $edge_gap [expr {$middle - $noc_half - 1.0}]
-place_pin_group {noc_clk noc_rst} north M5 [expr {$middle - $noc_half - 0.6}] [expr {$middle - $noc_half - 0.2}]
+place_pin_group {noc_rst} north M5 [expr {$middle - $noc_half - 0.4}] [expr {$middle - $noc_half - 0.4}]
 place_pin_group [bus_bits noc_in 0 143] north M5 [expr {$middle - $noc_half}] [expr {$middle + $noc_half}]
 place_pin_group $column1 north M5 [expr {$middle + $noc_half + 1.0}] [expr {$die_side - $edge_gap}]
 
