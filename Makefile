@@ -177,7 +177,7 @@ $(CLUSTER)/synth/cgra_cluster.v: $(CLUSTER)/synth/inputs.sha
 	$(CLUSTER_LEVEL) $(call synthesize,$(CLUSTER)/synth/synth.log)
 
 $(CLUSTER)/floorplan/inputs.sha: $(CLUSTER)/synth/cgra_cluster.v $(TILE_LEF) $(TILE_LIB) $(CLUSTER_SDC) \
-  flow/cluster/floorplan.tcl $(COMMON_FLOW) FORCE
+  flow/cluster/floorplan.tcl flow/cluster/clock_sites.tcl $(COMMON_FLOW) FORCE
 	$(call stamp,$(CLUSTER_LEVEL))
 
 $(CLUSTER)/floorplan/cgra_cluster.odb: $(CLUSTER)/floorplan/inputs.sha
@@ -189,8 +189,8 @@ $(CLUSTER)/place/inputs.sha: $(CLUSTER)/floorplan/cgra_cluster.odb $(CLUSTER_SDC
 $(CLUSTER)/place/cgra_cluster.odb: $(CLUSTER)/place/inputs.sha
 	$(CLUSTER_LEVEL) $(call route,flow/cluster/place.tcl,$(CLUSTER)/place/place.log)
 
-# Cluster trees, routes and final stage. The tree taps the core clock for
-# the tile gates by the tile's latency, which the tile's final report gives.
+# Cluster trees, routes and final stage. The tile tree taps the core clock
+# by the tile's latency, which the tile's views give.
 cluster-cts: $(CLUSTER)/cts/cgra_cluster.odb
 cluster-grt: $(CLUSTER)/grt/cgra_cluster.odb
 cluster-route: $(CLUSTER)/route/cgra_cluster.odb
@@ -201,7 +201,7 @@ cluster-gds: $(CLUSTER)/final/cgra_cluster.gds
 $(TILE)/final/reports/summary.txt: $(TILE)/final/cgra_tile.odb
 
 $(CLUSTER)/cts/inputs.sha: $(CLUSTER)/place/cgra_cluster.odb $(TILE)/final/reports/summary.txt $(CLUSTER_SDCS) \
-  $(TILE_VIEWS) $(TILE_NOC_LATENCY) flow/cluster/cts.tcl $(COMMON_FLOW) $(BACKEND_FLOW) FORCE
+  $(TILE_VIEWS) $(TILE_LATENCY) flow/cluster/cts.tcl flow/cluster/clock_sites.tcl $(COMMON_FLOW) $(BACKEND_FLOW) FORCE
 	$(call stamp,$(CLUSTER_LEVEL))
 
 $(CLUSTER)/cts/cgra_cluster.odb: $(CLUSTER)/cts/inputs.sha
@@ -221,7 +221,7 @@ $(CLUSTER)/route/cgra_cluster.odb: $(CLUSTER)/route/inputs.sha
 
 # Clock balance on the routed cluster, measured on extracted wires
 $(CLUSTER)/eco/inputs.sha: $(CLUSTER)/route/cgra_cluster.odb $(TILE)/final/reports/summary.txt $(CLUSTER_SDCS) \
-  $(TILE_LATENCY) flow/cluster/eco.tcl flow/cluster/balance.tcl $(COMMON_FLOW) $(BACKEND_FLOW) FORCE
+  $(TILE_LATENCY) flow/cluster/eco.tcl flow/cluster/balance.tcl flow/cluster/clock_sites.tcl $(COMMON_FLOW) $(BACKEND_FLOW) FORCE
 	$(call stamp,$(CLUSTER_LEVEL))
 
 $(CLUSTER)/eco/cgra_cluster.odb: $(CLUSTER)/eco/inputs.sha

@@ -1,8 +1,8 @@
 # Cluster clock trees and repair. The tree builder makes the core tree for
-# the top's registers alone. The SRAMs are then hung on its leaf nets, and the
-# eight tile gates on one buffer that taps the tree where the tiles' own
-# latency brings their registers level with the top's. The NoC clock gets a
-# tree of its own, built by hand, to the eight noc_clk pins.
+# the top's registers alone. The SRAMs are then hung on its leaf nets, and
+# the tile trees of both clocks are built by hand with the same cells and
+# wire lengths on every branch. The core one taps the register tree where
+# the tiles' own latency brings their registers level with the top's.
 
 source flow/common/backend.tcl
 
@@ -60,8 +60,8 @@ clock_tree_synthesis \
 estimate_parasitics -placement
 
 # Arrival (ps) of the late rising clock edge at a pin, at the slow corner
-proc late_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene SS -digits 3 $pin]
+proc late_arrival {pin {scene SS}} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
   if {[regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
     return $late
   }
@@ -93,130 +93,132 @@ foreach ram $rams {
   puts "SRAM [$ram getName] clocked from [$leaf getName]"
 }
 
-# The tile gates hang on one buffer of their own, whose input taps the net
-# of the register tree that lets the tiles' registers arrive with the top's:
-# the top's mean arrival, less the tile's own mean latency and the delay
-# from the tap to the tile pins.
-set register_mean 0.0
-set count 0
-foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-  if {[get_property [get_property $pin instance] is_macro]} {
-    continue
-  }
-  set late [late_arrival $pin]
-  if {$late ne {}} {
-    set register_mean [expr {$register_mean + $late}]
-    incr count
-  }
-}
-set register_mean [expr {$register_mean / $count}]
+# Tile trees, matched by construction (flow/cluster/clock_sites.tcl). The
+# gates were placed at the leaves of the core tree with the floorplan, and
+# the NoC tree gets a leaf buffer at the same place in its own rows.
+source flow/cluster/clock_sites.tcl
+set buffer_master BUFx12_ASAP7_75t_L
+set tree_nets {}
+set tree_cells {}
 
-set tile_summary [open $::env(TILE_BUILD_DIR)/final/reports/summary.txt]
-set tile_latency [lindex [regexp -inline -line {^clock\.mean\.clk\.SS\s+([-0-9.]+)} [read $tile_summary]] 1]
-close $tile_summary
-
-set gate_net [odb::dbNet_create $block tile_gates_clk]
-set gate_driver [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] tile_gates_clkbuf]
-set x 0
-set y 0
+set gate_leaves {}
 foreach gate $gates {
-  lassign [$gate getLocation] gx gy
-  set x [expr {$x + $gx / [llength $gates]}]
-  set y [expr {$y + $gy / [llength $gates]}]
-  [clock_pin_of $gate] connect $gate_net
+  foreach pin [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[regexp {^u_tile_r(\d)_c(\d)$} [[$pin getInst] getName] -> row column]} {
+      dict set gate_leaves $row $column [list $gate CLK]
+      lappend tree_nets [[$gate findITerm GCLK] getNet]
+      lappend tree_cells $gate
+    }
+  }
 }
-$gate_driver setLocation $x $y
-$gate_driver setPlacementStatus PLACED
-[$gate_driver findITerm Y] connect $gate_net
-[$gate_driver findITerm A] connect [$block findNet clk]
+lassign [build_tile_tree clk $gate_leaves [dbu 34.0] north 3 $buffer_master] clk_root nets
+lappend tree_nets {*}$nets
+
+set noc_leaves {}
+lassign [margin_sites $tree_leaf_offset(noc_clk)] noc_xs
+dict for {row columns} [tile_grid] {
+  dict for {column tile} $columns {
+    set pin [$tile findITerm noc_clk]
+    $pin disconnect
+    set leaf [clock_buffer noc_clk_leaf_r${row}_c$column $buffer_master]
+    set margin [margin_row [expr {$row == 0 ? "north" : "south"}] $tree_row(noc_clk)]
+    place_clock_cell $leaf [lindex $noc_xs $column] [lindex $margin 0] [lindex $margin 1]
+    set net [clock_net noc_clk_leaf_r${row}_c$column]
+    [$leaf findITerm Y] connect $net
+    $pin connect $net
+    dict set noc_leaves $row $column [list $leaf A]
+    lappend tree_nets $net
+    lappend tree_cells $leaf
+  }
+}
+lassign [build_tile_tree noc_clk $noc_leaves [dbu 32.0] south 3 $buffer_master] noc_root nets
+lappend tree_nets {*}$nets
+
+# The NoC port beside the root drives it directly
+[$noc_root findITerm A] connect [$block findNet noc_clk]
+
+foreach net $tree_nets {
+  foreach pin [$net getITerms] {
+    lappend tree_cells [$pin getInst]
+  }
+}
 global_connect
 estimate_parasitics -placement
 
-# Delay from the tap to the tile pins, measured on the port net, then the
-# tap whose arrival is closest to what the tiles need
-set tile_pins [get_pins -of_objects [get_cells u_tile_r*] -filter "name == clk"]
-set pin_mean 0.0
-foreach pin $tile_pins {
-  set pin_mean [expr {$pin_mean + [late_arrival $pin]}]
+# The core tree's root taps the register tree where the tiles' registers
+# come out level with the top's, on the mean of the slow and fast corner:
+# the top's mean arrival, less the tile's own mean latency and the delay
+# from the root's input to the tile pins.
+proc tile_latency {scene} {
+  set channel [open $::env(TILE_BUILD_DIR)/abstract/clk_latency_$scene.txt]
+  set latency [string trim [read $channel]]
+  close $channel
+  return $latency
 }
-set pin_mean [expr {$pin_mean / [llength $tile_pins]}]
-set port_arrival [late_arrival [get_pins tile_gates_clkbuf/A]]
-set wanted [expr {$register_mean - $tile_latency - ($pin_mean - $port_arrival)}]
-puts [format "Tile gates: top registers %.1f ps, tile %.1f ps, tap to tile pins %.1f ps, tap wanted at %.1f ps" \
-  $register_mean $tile_latency [expr {$pin_mean - $port_arrival}] $wanted]
+
+proc register_mean {scene} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] is_macro]} {
+      continue
+    }
+    set late [late_arrival $pin $scene]
+    if {$late ne {}} {
+      set total [expr {$total + $late}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+[$clk_root findITerm A] connect [$block findNet clk]
+estimate_parasitics -placement
+set tile_pins [get_pins -of_objects [get_cells u_tile_r*] -filter "name == clk"]
+set wanted 0.0
+foreach scene {SS FF} {
+  set pin_mean 0.0
+  foreach pin $tile_pins {
+    set pin_mean [expr {$pin_mean + [late_arrival $pin $scene] / [llength $tile_pins]}]
+  }
+  set root_arrival [late_arrival [get_pins [$clk_root getName]/A] $scene]
+  set top_mean($scene) [register_mean $scene]
+  set wanted [expr {$wanted + ($top_mean($scene) - [tile_latency $scene] - ($pin_mean - $root_arrival)) / 2}]
+  puts [format "Tile tree at %s: top registers %.1f ps, tile %.1f ps, root to tile pins %.1f ps" \
+    $scene $top_mean($scene) [tile_latency $scene] [expr {$pin_mean - $root_arrival}]]
+}
 
 set tap [$block findNet clk]
-set tap_arrival $port_arrival
+set tap_arrival [expr {([late_arrival [get_pins [$clk_root getName]/A] SS] + [late_arrival [get_pins [$clk_root getName]/A] FF]) / 2}]
 foreach inst [$block getInsts] {
   if {![string match clkbuf_*_clk [$inst getName]] || [string match clkbuf_leaf_* [$inst getName]]} {
     continue
   }
-  set arrival [late_arrival [get_pins [$inst getName]/Y]]
-  if {$arrival ne {} && abs($arrival - $wanted) < abs($tap_arrival - $wanted)} {
+  set pin [get_pins [$inst getName]/Y]
+  set arrival [expr {([late_arrival $pin SS] + [late_arrival $pin FF]) / 2}]
+  if {abs($arrival - $wanted) < abs($tap_arrival - $wanted)} {
     set tap [[$inst findITerm Y] getNet]
     set tap_arrival $arrival
   }
 }
-[$gate_driver findITerm A] disconnect
-[$gate_driver findITerm A] connect $tap
-puts [format "Tile gates tapped on %s at %.1f ps" [$tap getName] $tap_arrival]
+[$clk_root findITerm A] disconnect
+[$clk_root findITerm A] connect $tap
+puts [format "Tile tree root wanted at %.1f ps, tapped on %s at %.1f ps" $wanted [$tap getName] $tap_arrival]
 
-# Each gate drives its tile's clock pin over up to 300 um, with a repeater
-# half way
-set gate_nets {}
-foreach gate $gates {
-  set net [[$gate findITerm GCLK] getNet]
-  lassign [$gate getLocation] gx gy
-  foreach pin [$net getITerms] {
-    if {[[$pin getInst] getMaster] eq $tile_master} {
-      lassign [$pin getAvgXY] found px py
-    }
-  }
-  set repeater [insert_buffer -net [$net getName] -buffer_cell BUFx12_ASAP7_75t_L -buffer_name tile_clk_repeater \
-    -location [list [microns [expr {($gx + $px) / 2}]] [microns [expr {($gy + $py) / 2}]]]]
-  lappend gate_nets [get_nets -of_objects [get_pins [$gate getName]/GCLK]] \
-    [get_nets -of_objects [get_pins [get_name $repeater]/Y]]
+# Double spacing on the tile trees. With the default rule the north side
+# came out 12 ps behind its mirror image at the slow corner on the same
+# lengths (run C15). Double width as well made the north wires hop over
+# the via stacks of the supply straps (C16). The north side still lies
+# about 9 ps behind (C20).
+create_ndr -name tile_tree -spacing *2
+foreach net $tree_nets {
+  assign_ndr -ndr tile_tree -net [$net getName]
 }
 
-# Repair took these nets for signal nets and strung small buffers on them,
-# which put one tile 60 ps behind the rest, so they are left alone from here
-set_dont_touch $gate_nets
-detailed_placement
-
-# NoC tree: a buffer beside each tile's noc_clk pin, one for each half of
-# the array at the middle of its four, and one at the port. With one
-# buffer for four pins, the pins' slew reached 270 ps.
-set array_middle 0
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $tile_master} {
-    lassign [[$inst findITerm noc_clk] getAvgXY] found px py
-    set array_middle [expr {$array_middle + $px / 8}]
-  }
-}
-set leaves {west {} east {}}
-foreach inst [$block getInsts] {
-  if {[$inst getMaster] ne $tile_master} {
-    continue
-  }
-  lassign [[$inst findITerm noc_clk] getAvgXY] found px py
-  set leaf [insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -buffer_name noc_clk_leaf \
-    -load_pins [get_pins [$inst getName]/noc_clk] -location [list [microns $px] [microns $py]]]
-  dict lappend leaves [expr {$px < $array_middle ? "west" : "east"}] [list $leaf $px $py]
-}
-foreach half {west east} {
-  set x 0
-  set y 0
-  set pins {}
-  foreach entry [dict get $leaves $half] {
-    lassign $entry leaf px py
-    set x [expr {$x + $px / 4}]
-    set y [expr {$y + $py / 4}]
-    lappend pins [get_pins [get_name $leaf]/A]
-  }
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -buffer_name noc_clk_$half \
-    -load_pins $pins -location [list [microns $x] [microns $y]]
-}
-insert_buffer -net noc_clk -buffer_cell BUFx12_ASAP7_75t_L -buffer_name noc_clk_root
+# Repair took the tile trees' nets for signal nets and strung small buffers
+# on them, so they and their cells are left alone from here
+set_dont_touch [get_nets [lmap net $tree_nets {$net getName}]]
+set_dont_touch [get_cells [lsort -unique [lmap inst $tree_cells {$inst getName}]]]
 detailed_placement
 
 # Port budgets follow the tree from here on
@@ -225,12 +227,9 @@ set_mode func
 estimate_parasitics -placement
 report_backend_stage cts_tree $corners
 
-# Hold waits for the ECO. The tile gates sit in the west strip, so the far
-# columns' pins arrive up to 170 ps after the near ones until the ECO's
-# delay buffers stand, and hold repair on that tree padded 700 tile-to-tile
-# paths that had over 100 ps of hold once it was balanced. Balancing on the
-# estimates of placement or global routes instead missed the extracted
-# arrivals by 50 to 90 ps.
+# Hold waits for the ECO, which balances the tile tree against the
+# register tree on extracted wires. Hold repair ahead of the balance padded
+# paths for an imbalance that the ECO then removed.
 repair_design
 repair_timing -setup -setup_margin 10
 repair_design

@@ -1,6 +1,6 @@
 # Cluster clock balance and hold repair on the routed database. Each round
-# measures on extracted wires, adds delay buffers ahead of the early tile
-# pins and the register tree's root, routes the touched nets and extracts
+# measures on extracted wires, adds shared delay buffers ahead of the
+# register tree or the tile tree, routes the touched nets and extracts
 # again.
 
 source flow/common/backend.tcl
@@ -12,7 +12,7 @@ set rules $::platform_dir/rcx_patterns.rules
 
 read_built_session $corners route
 set_mode func
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 set block [ord::get_db_block]
 
 source flow/cluster/balance.tcl

@@ -217,8 +217,8 @@ for {set column 0} {$bump_x0 + $column * $bump_pitch < $die_width} {incr column}
 puts "Supply pins: $bump_count bumps"
 
 # NoC ports straight over and under the slice pins of each tile column,
-# with the NoC clock and reset in the middle of the north edge. The core
-# reset enters there too: besides the synchroniser in the west strip it
+# with the NoC reset in the middle of the north edge. The core reset
+# enters there too: besides the synchroniser in the west strip it
 # gates s_axis_tready at the west edge and m_axis_tvalid at the east edge
 # within one period, and from the middle neither path crosses the whole
 # die.
@@ -232,7 +232,7 @@ for {set column 0} {$column < 4} {incr column} {
   }
 }
 set middle_x [expr {$die_width / 2}]
-place_pin_group {noc_clk noc_rst_n rst_n} north M5 [expr {$middle_x - 0.5}] [expr {$middle_x + 0.5}]
+place_pin_group {noc_rst_n rst_n} north M5 [expr {$middle_x - 0.5}] [expr {$middle_x + 0.5}]
 
 # Scan ports level with the chain pins of the tiles at the two ends of
 # each row
@@ -245,14 +245,16 @@ for {set row 0} {$row < 2} {incr row} {
 }
 
 # West edge: the ingress lanes in PE-row order from north to south, which
-# puts lanes 0 and 1 beside tile row 0, with the stream's control and the
-# clock between lanes 1 and 2. Test and status ports and
+# puts lanes 0 and 1 beside tile row 0, with the stream's control and both
+# clocks between lanes 1 and 2. The NoC clock enters here, beside the root
+# of its tile tree, since from the north edge its feed to the root had put
+# 60 ps more on every NoC pin at FF, which the NoC inputs paid in hold. Test and status ports and
 # the ends of the west strip's own chain go to the north end, below the
 # SRAM.
 set middle_y [expr {$die_height / 2}]
 set north_lanes [bus_bits s_axis_tdata 0 63]
 set south_lanes [bus_bits s_axis_tdata 64 127]
-set stream [concat [bus_bits s_axis_tuser 0 1] s_axis_tlast s_axis_tvalid s_axis_tready clk scan_en]
+set stream [concat [bus_bits s_axis_tuser 0 1] s_axis_tlast s_axis_tvalid s_axis_tready clk noc_clk scan_en]
 set strip_y0 [expr {$edge + $ram_height + $halo_y}]
 set strip_y1 [expr {$core_y1 - $ram_height - $halo_y}]
 set test_ports [concat mbist_start mbist_done [bus_bits mbist_fail 0 1] \
@@ -287,27 +289,46 @@ global_connect
 puts "Scan: $swapped flops swapped, $gates clock gate test enables on scan_en"
 
 # Guides for the first placement. Between the SRAMs, the west strip holds
-# the ingress along the die edge and the sequencer next to tile column 0,
-# with the tile clock gates at mid-height by the row channel. The egress
-# fills the east strip.
+# the ingress along the die edge and the sequencer next to tile column 0.
+# The egress fills the east strip.
 set strip_x1 [expr {$array_x - $halo_x}]
 set ingress_cells [module_cells u_ingress]
 set ingress_width [expr {max(4.0, [cell_area $ingress_cells] / ($density * ($strip_y1 - $strip_y0)))}]
 set ingress_x1 [snap_up [expr {$edge + $ingress_width}] $site_width]
 add_guide ingress [list [list $edge $strip_y0 $ingress_x1 $strip_y1]] $ingress_cells
 
-set gate_cells {}
-for {set tile 0} {$tile < 8} {incr tile} {
-  lappend gate_cells {*}[module_cells u_tile_gate_$tile]
+# Tile clock gates at the leaves of the tile clock tree, over the column
+# channels in the margins, in low Vt like the rest of that tree
+source flow/cluster/clock_sites.tcl
+set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+lassign [margin_rows] north_rows south_rows
+lassign [margin_sites $tree_leaf_offset(clk)] leaf_xs
+foreach inst [$block getInsts] {
+  if {![string match u_tile_gate_*.u_icg [string map {\\ {}} [$inst getName]]]} {
+    continue
+  }
+  foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[regexp {^u_tile_r(\d)_c(\d)$} [[$pin getInst] getName] -> row column]} {
+      set margin_row [lindex [expr {$row == 0 ? $north_rows : $south_rows}] 0]
+      $inst swapMaster $gate_master
+      place_clock_cell $inst [lindex $leaf_xs $column] [lindex $margin_row 0] [lindex $margin_row 1]
+    }
+  }
+  if {![$inst isFixed]} {
+    error "tile gate [$inst getName] drives no tile"
+  }
 }
-set gate_x0 [expr {$strip_x1 - 4.0}]
-set gate_y0 [expr {$middle_y - 2.0}]
-set gate_y1 [expr {$middle_y + 2.0}]
-add_guide tile_gates [list [list $gate_x0 $gate_y0 $strip_x1 $gate_y1]] $gate_cells
-add_guide sequencer [list \
-  [list $ingress_x1 $gate_y1 $strip_x1 $strip_y1] \
-  [list $ingress_x1 $strip_y0 $strip_x1 $gate_y0] \
-  [list $ingress_x1 $gate_y0 $gate_x0 $gate_y1]] [module_cells u_sequencer]
+
+# The status block and the top's reset registers stay in the strip with
+# the sequencer. Left free, the fixed gates in the margins drew 30 of them
+# out to the margins, and the register tree took 13 levels to reach them.
+set control_cells [concat [module_cells u_sequencer] [module_cells u_status] [module_cells u_reset_sync]]
+foreach inst [$block getInsts] {
+  if {[string match {rst*} [$inst getName]] && [[$inst getMaster] isSequential]} {
+    lappend control_cells $inst
+  }
+}
+add_guide sequencer [list [list $ingress_x1 $strip_y0 $strip_x1 $strip_y1]] $control_cells
 add_guide egress [list [list [expr {$array_right + $halo_x}] $edge $core_x1 $core_y1]] [module_cells u_egress]
 
 save_stage floorplan

@@ -8,7 +8,7 @@ file mkdir $out/reports
 
 read_built_session $corners cts
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $out/reports/congestion_first.rpt
 estimate_parasitics -global_routing

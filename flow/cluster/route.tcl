@@ -9,7 +9,7 @@ set rules $::platform_dir/rcx_patterns.rules
 
 read_built_session $corners grt
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 detailed_route -output_drc $out/reports/drc_first.rpt
 extract_parasitics -for_timing -ext_model_file $rules
 report_backend_stage route_first $corners
