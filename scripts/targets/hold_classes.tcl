@@ -581,6 +581,45 @@ if {$level eq "cgra_tile"} {
   }
 }
 
+# The clock path that drives a tile pin, as the driving pins from the tile
+# back to the port, through buffers and clock gates
+proc clock_path {tile clock} {
+  set pins {}
+  set net [[[ord::get_db_block] findInst $tile] findITerm $clock]
+  set net [$net getNet]
+  while {$net ne "NULL"} {
+    set source [driver $net]
+    if {$source eq {}} {
+      break
+    }
+    set cell [$source getInst]
+    lappend pins "[plain [$cell getName]]/[[$source getMTerm] getName]"
+    if {[is_repeater $cell]} {
+      set net [[$cell findITerm A] getNet]
+    } elseif {[string match ICG* [[$cell getMaster] getName]]} {
+      set net [[$cell findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $pins
+}
+
+# Early and late arrival at the last pin that two tile pins' clock paths
+# share, whose difference the timer credits back on a check between them
+proc common_credit {launch capture clock corner} {
+  set capture_path [clock_path $capture $clock]
+  foreach pin [clock_path $launch $clock] {
+    if {$pin in $capture_path} {
+      set arrival [clock_arrival [get_pins $pin] $corner]
+      if {[llength $arrival]} {
+        return [list $pin [expr {[lindex $arrival 1] - [lindex $arrival 0]}]]
+      }
+    }
+  }
+  return [list port 0.0]
+}
+
 # Clock arrival at the tile pins of the top, and between neighbours
 if {$level eq "cgra_cluster"} {
   lappend table "" "Clock arrival at the tile pins (rise, early to late, ps):"
@@ -607,8 +646,10 @@ if {$level eq "cgra_cluster"} {
       set pair {}
       set crossed 0.0
       set crossed_pair {}
+      set credited {row 0.0 column 0.0}
+      set credited_pair {row - column -}
       foreach {row column} {0 0 0 1 0 2 0 3 1 0 1 1 1 2 1 3} {
-        foreach {next_row next_column} [list $row [expr {$column + 1}] [expr {$row + 1}] $column] {
+        foreach {next_row next_column direction} [list $row [expr {$column + 1}] row [expr {$row + 1}] $column column] {
           set a u_tile_r${row}_c$column
           set b u_tile_r${next_row}_c$next_column
           if {$b ni $tiles} {
@@ -625,6 +666,11 @@ if {$level eq "cgra_cluster"} {
               set crossed $gap
               set crossed_pair "$launch to $capture"
             }
+            lassign [common_credit $launch $capture $clock $corner] common credit
+            if {$gap - $credit > [dict get $credited $direction]} {
+              dict set credited $direction [expr {$gap - $credit}]
+              dict set credited_pair $direction "$launch to $capture, $common shared"
+            }
           }
         }
       }
@@ -632,9 +678,13 @@ if {$level eq "cgra_cluster"} {
       lappend table "  $clock $corner: [join $line {, }]" \
         [format "    late arrival spread %.1f ps over the eight tiles, %.1f ps at most between neighbours (%s)," \
           $spread $neighbour $pair] \
-        [format "    early launch to late capture %.1f ps at most between neighbours (%s)" $crossed $crossed_pair]
-      note [format "hold/%s/pins/%s/%s: spread %.1f ps, neighbours %.1f ps (%s), early to late %.1f ps (%s)" \
-        $level $clock $corner $spread $neighbour $pair $crossed $crossed_pair]
+        [format "    early launch to late capture %.1f ps at most between neighbours (%s)," $crossed $crossed_pair] \
+        [format "    with the shared part of the tree credited, %.1f ps in a row (%s)" \
+          [dict get $credited row] [dict get $credited_pair row]] \
+        [format "    and %.1f ps in a column (%s)" [dict get $credited column] [dict get $credited_pair column]]
+      note [format "hold/%s/pins/%s/%s: spread %.1f ps, neighbours %.1f ps (%s), early to late %.1f ps (%s), credited %.1f ps in a row (%s), %.1f ps in a column (%s)" \
+        $level $clock $corner $spread $neighbour $pair $crossed $crossed_pair \
+        [dict get $credited row] [dict get $credited_pair row] [dict get $credited column] [dict get $credited_pair column]]
     }
   }
 }
