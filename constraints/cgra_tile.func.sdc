@@ -33,15 +33,15 @@ source /opt/signoff/sdc.tcl
 
 # A tile-to-tile cycle allows 35% of the period inside the sending tile and 50%
 # inside the receiving one. For hold, the sending tile holds its outputs 30 ps
-# past its mean clock and the receiving tile takes its inputs 10 ps after its
-# own, which leaves 20 ps for the clock pins of neighbouring tiles, early
-# launch against late capture with the shared part of the cluster's tree
-# credited. Neighbours in a row come to 12 ps at the fast corner. Neighbours
-# in a column share only the tree's root and come to 25 ps (cluster run C20),
-# which the outputs' own delay past the 30 ps covers at the cluster. Control
-# inputs come from the top's registers and keep 30 ps of early arrival.
+# past its mean clock and the receiving tile takes its inputs from its own
+# mean clock on, the earliest that the port budgets allow. That leaves 30 ps
+# for the clock pins of neighbouring tiles, early launch against late capture
+# with the shared part of the cluster's tree credited: neighbours in a row
+# come to 12 ps at the fast corner, and neighbours in a column, which share
+# only the tree's root, to 25 ps (cluster run C20). Control inputs come from
+# the top's registers and keep 30 ps of early arrival.
 set sender_hold 30
-set early_input 10
+set early_input 0
 set control_early -30
 
 # Core-clock ports

@@ -29,11 +29,11 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # The functional split applies to shift as well, 35% of the period inside the
-# sending tile and 50% inside the receiving one, and 30 ps held by the sender
-# and 10 ps of late arrival at the receiver for hold. Control inputs come
-# from the top's registers and keep 30 ps of early arrival.
+# sending tile and 50% inside the receiving one, and for hold 30 ps held by
+# the sender and inputs taken from the receiver's mean clock on. Control
+# inputs come from the top's registers and keep 30 ps of early arrival.
 set sender_hold 30
-set early_input 10
+set early_input 0
 set control_early -30
 
 # Core-clock ports

@@ -180,8 +180,10 @@ proc path_points {x0 y0 xc yc x1 y1 count} {
   return $points
 }
 
+# A net takes its driver's name with _net, since a netlist reader refuses
+# a net and a cell of one name
 proc clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }

@@ -20,8 +20,10 @@ set_mode func
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
+# A net takes its driver's name with _net, since a netlist reader refuses
+# a net and a cell of one name
 proc new_clock_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $net setSigType CLOCK
   return $net
 }
