@@ -5,8 +5,10 @@ The plan was reviewed before design work by working concrete cases through
 it: area and pin counts against the floorplan, timing budgets across
 boundaries and corners, clock and power plans, and the design's own hazards.
 A second reading of the plan and the requirements added cases 13 to 18,
-and a reading of the first signed-off layouts as a hand-off added cases 19
-to 23. Each
+a reading of the first signed-off layouts as a hand-off added cases 19
+to 23, and a reading of the requirements, the plan and the run records
+before the cluster's clocking was redrawn for release 1.1 added cases 24
+to 31. Each
 row below gives the failing case, its severity, the fix now in the plan and
 the Interface document, and the test or run that covers it. Test names are
 bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
@@ -183,3 +185,76 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
      - Directed port sequences for each (none killed one) and an
        equivalence proof of the combinational one.
      - Mutant proof script; testbench README, section on surviving mutants
+   * - 24
+     - The plan placed the branch buffers "between" two columns, which reads
+       as the channel where one leaf stands, so one leg would be 85 um
+       longer than the other and columns 0 and 2 would come 10 to 30 ps late.
+     - high
+     - Each branch stands at the midpoint of its two leaves and the middle at
+       the midpoint of the branches, and every leaf stands the same distance
+       west of its tile's edge, column 0's too.
+     - The tile pin arrivals of the hold-class script: within a row they
+       agree within 5 ps at SS and FF (runs C15 to C22)
+   * - 25
+     - Tiles of one column share only the root, so the whole path from the
+       root to the pin is uncommon on the links between the rows and on the
+       NoC bits from row 0 into row 1, about 17 to 21 ps of on-chip
+       variation at FF on its own, over the 20 ps that the split leaves.
+     - high
+     - Measured on the routed cluster with the shared part credited: 11 ps
+       in a row and 22 ps in a column at FF (run C22). The receiving tile
+       takes its inputs from its mean clock on, the earliest that the port
+       budgets allow, so the split is 30 ps for both directions. The
+       release target of 20 ps between neighbouring pins is an open item.
+     - Flat timing at FF in both modes; the hold-class script's credited
+       figures; sign-off's slack check with the tiles' models
+   * - 26
+     - The 370 ps from the clock port to the tile pins was set, not derived,
+       and eight cells and about 450 um of wire could take the tiles'
+       registers past the 600 ps insertion limit.
+     - high
+     - The root taps the register tree as early as the balance allows, and
+       the routed cluster balances by shared buffers ahead of the register
+       tree instead. Measured: tile pins at 310 to 317 ps at SS, tile
+       registers to 507 ps (run C22).
+     - Clock-tree script, insertion at SS and FF over every register
+   * - 27
+     - Matching by construction holds only if both margins route alike, and
+       the north margin carries the NoC inputs with their hold buffers and
+       the NoC clock's feed.
+     - high
+     - The tree nets route with double spacing and on M5 to M7 only. Row 0
+       still lies up to 7 ps behind row 1 at SS (12 ps with the default
+       rule, run C15), which no buffer on one branch may correct.
+     - The hold-class script's pin spread at SS and FF
+   * - 28
+     - Balancing on the mean of SS and FF assumes that the tile path and the
+       top's tree scale alike, while the tile path carries more wire.
+     - medium
+     - Both trees are low-Vt buffers, the gates too (ICGx4 in low Vt). The
+       flat skew at SS and FF is measured on every layout.
+     - Clock-tree script at SS and FF
+   * - 29
+     - The trunk runs up the west strip past the SRAMs, whose halos and
+       straps may leave no row for a trunk buffer.
+     - medium
+     - The tree's cells go on free sites of the strip's rows beside the
+       SRAMs, fixed, with the placement checked at every stage.
+     - The placement check of every stage
+   * - 30
+     - The NoC clock's feed runs beside the core trunk through the north
+       margin and the strip, and coupling between the two asynchronous
+       clocks is not timed.
+     - low
+     - Not fixed. Both trees have double spacing, and coupling between
+       clock nets is not judged by any check of the project.
+     - Not covered
+   * - 31
+     - A later earliest arrival for the tiles' inputs moves the padding of
+       row 0's NoC inputs from the tile to the top's north margin, next to
+       the thin ``noc_in`` setup.
+     - low
+     - The tile's NoC tree is built by hand with one gate level and one
+       leaf level, which cuts the tile's NoC latency at FF from 70 to 43 ps
+       and with it the hold that the top pads on every NoC input.
+     - Flat timing at SS on ``noc_in``; the hold-class script's NoC class

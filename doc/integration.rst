@@ -17,15 +17,17 @@ Clocks
 Port            Edge         Requirement
 =============== ============ ====================================================
 ``clk``         west, M4     800 MHz in mode func, 100 MHz scan clock in shift
-``noc_clk``     north, M5    1.0 GHz in mode func, 100 MHz scan clock in shift
+``noc_clk``     west, M4     1.0 GHz in mode func, 100 MHz scan clock in shift
 =============== ============ ====================================================
 
 The two clocks are asynchronous to each other, and no signal crosses
 between them. Both must run while their reset is asserted. The macro holds
-its own trees: the core clock reaches the registers 505 ps (top mean) to
-531 ps (latest tile) after the ``clk`` pin at SS, and the NoC clock reaches the tiles'
-``noc_clk`` pins at 232 to 246 ps at SS, with the NoC registers 106 ps
-behind those pins.
+its own trees: at SS the core clock reaches the registers 453 ps (earliest
+top register) to 507 ps (latest tile register) after the ``clk`` pin, and
+the NoC clock reaches the tiles' ``noc_clk`` pins at 291 to 295 ps, with the
+NoC registers 72 ps behind those pins (layouts C22 and T13). Release 1.1
+moved ``noc_clk`` from the middle of the north edge to the west edge,
+beside ``clk``.
 
 Port budgets
 ------------
@@ -50,9 +52,9 @@ Ports                                 Clock         Budget
 The NoC registers sit only in the tiles, behind each tile's own NoC tree.
 In the timing models, a NoC port therefore counts from the ``noc_clk`` pin
 of the tile that it enters or leaves, moved by the tile's mean NoC latency
-of the same corner (105.7 ps at SS, 76.6 ps at TT, 60.6 ps at FF). The
+of the same corner (72.2 ps at SS, 53.0 ps at TT, 42.5 ps at FF). The
 cluster also holds the two bounds that sign-off reads at the tile pin: NoC
-inputs may change from the tile pin's clock on, 60.6 ps earlier at FF than
+inputs may change from the tile pin's clock on, 42.5 ps earlier at FF than
 the registers' mean, and NoC outputs are valid 450 ps before the tile pin's
 next edge. The hand-off's SDCs hold these budgets as numbers for each
 corner (see Constraints below).
@@ -77,16 +79,16 @@ Twelve chains shift at 100 MHz on both clock ports with ``scan_en`` high for
 the whole shift. Every chain is transparent from port to port (a chain of
 odd length ends in an inverter).
 
-========= ============================== ========== ======== ==========
-Chain     Registers                      Clock      In       Out
-========= ============================== ========== ======== ==========
-0 to 3    PE registers, tile row 0       ``clk``    west     east
-4         NoC registers, tile row 0      ``noc_clk`` west    east
-5 to 8    PE registers, tile row 1       ``clk``    west     east
-9         NoC registers, tile row 1      ``noc_clk`` west    east
-10        top registers west of tiles    ``clk``    west     west
-11        top registers east of tiles    ``clk``    east     east
-========= ============================== ========== ======== ==========
+========= ============================== =========== ======== ==========
+Chain     Registers                      Clock       In       Out
+========= ============================== =========== ======== ==========
+0 to 3    PE registers, tile row 0       ``clk``     west     east
+4         NoC registers, tile row 0      ``noc_clk`` west     east
+5 to 8    PE registers, tile row 1       ``clk``     west     east
+9         NoC registers, tile row 1      ``noc_clk`` west     east
+10        top registers west of tiles    ``clk``     west     west
+11        top registers east of tiles    ``clk``     east     east
+========= ============================== =========== ======== ==========
 
 The chains through a tile row pass its four tiles from west to east (966,
 966, 966 and 963 registers a tile for chains 0 to 3, 145 for the NoC
@@ -125,8 +127,8 @@ Signal pins lie on M4 on the west and east edges and on M5 on the north and
 south edges. The NoC slice of tile column c enters on the north edge
 straight over the column (``noc_in[144c+143:144c]``) and leaves on the south
 edge at the same x, so stacked clusters or the chip's NoC bus must line up
-with those pins. ``noc_clk``, ``noc_rst_n`` and ``rst_n`` enter in the middle
-of the north edge. The ingress stream and ``clk`` are on the west edge, the
+with those pins. ``noc_rst_n`` and ``rst_n`` enter in the middle of the
+north edge. The ingress stream, ``clk`` and ``noc_clk`` are on the west edge, the
 egress stream on the east edge. The macro owns M1 to M7 over its whole
 outline; the chip may route over it on M8 and M9 only where it leaves the
 supply straps free.

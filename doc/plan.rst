@@ -112,8 +112,9 @@ chain_in/out    W / E     Two 25-bit chain words
 res_in/out      W / E     Two 36-bit result words
 noc_in/out      N / S     144 bits each, at the same x, in the middle of
                           the edge
-clk, rst, ctl_* west      Middle of the edge
-noc_clk/rst     north     Beside the NoC pins
+clk, noc_clk    west      Middle of the edge
+rst, ctl_*      west      Beside the clocks
+noc_rst         north     Beside the NoC pins
 scan_*          W / E     Five chains: four on ``clk``, one on ``noc_clk``
 =============== ========= =================================================
 
@@ -183,32 +184,72 @@ Clock               Port      Period   Reaches
 =================== ========= ======== ==================================
 
 No signal crosses between ``clk`` and ``noc_clk``. The core clock enters on
-the west edge, beside the root are eight tile gates (``cgra_clock_gate``), and
-inside each tile the PE and register-group gates follow. The NoC clock enters
-on the north edge and has its own tree to each tile.
+the west edge, and the tree builder makes the tree of the top's own
+registers, with the SRAMs on its leaf nets. Inside each tile the PE and
+register-group gates follow the tile's own tree.
 
-The core clock budget is split between the levels as follows.
+The tiles get one tree for each clock, built by hand with the same shape
+for ``clk`` and ``noc_clk``:
+
+=========== ============================= ====================================
+Level       Cells                         Place
+=========== ============================= ====================================
+Root        BUFx12, low Vt                West strip, at the die's mid-height
+Trunk       3 BUFx12 on each side         Evenly along the way up the strip and
+                                          east along the north margin, and the
+                                          mirror image to the south margin
+Middle      BUFx12 in each margin         Half way between columns 1 and 2
+Branch      2 BUFx12 in each margin       Half way between columns 0 and 1,
+                                          and between columns 2 and 3
+Leaf        ICGx4 (``clk``, the tile      Over the channel west of each tile
+            gate), BUFx12 (``noc_clk``)   column, in the margin
+=========== ============================= ====================================
+
+Tile row 0 is fed from the north margin and row 1 from the south margin.
+Both clock pins sit at the middle of the tile's west edge, so every branch
+has the same cells, threshold and wire lengths and the two rows are mirror
+images about the root. Neighbours in a row share the tree down to their
+branch or middle buffer. Neighbours in a column share only the root, since
+the channels between the rows hold no cells. The NoC port sits on the west
+edge beside the NoC root. Each branch stands at the midpoint of its two
+leaves and the middle at the midpoint of the branches, and every leaf
+stands the same distance west of its tile's edge (4 um for ``clk``, 2 um
+for ``noc_clk``). The tree nets route with double spacing on M5 to M7.
+
+The core tree's root taps the register tree where the tiles' registers
+come out level with the top's, on the mean of SS and FF, because the tile
+tree and the top's tree are both made of low-Vt buffers and scale alike.
+On the routed cluster, shared buffers ahead of one root or the other bring
+the two within 10 ps. No buffer is added to a single branch.
 
 =============================== =========== =================================
 Budget                          Value       Share
 =============================== =========== =================================
-Insertion, port to any flop     600 ps max  300 ps to the tile pin, 250 ps in
-                                            the tile, 50 ps spare
-Skew across the cluster         100 ps max  40 ps in a tile, tile pins within
-                                            30 ps, top flops within 30 ps of
-                                            the tile mean
+Insertion, port to any flop     600 ps max  about 320 ps to the tile pin
+                                            and 185 ps on average in the
+                                            tile, 507 ps at the latest
+                                            register (run C22)
+Skew across the cluster         100 ps max  tile pins within 10 ps, the
+                                            tiles' registers among the
+                                            top's, 54 ps in all (C22)
 =============================== =========== =================================
 
 Tile-to-tile paths (links, chains, results) get one cycle: at most 35% of the
 period inside the sending tile (437 ps, a register and its output wire), 50%
 inside the receiving tile (625 ps, the operand and switch muxes ahead of a
-register) and the remaining 15% (188 ps) for the channel, skew (30 ps) and
-setup uncertainty (40 ps). The tile constraints therefore set an output delay
-of 65% and an input delay of 50% of the period on every tile port. For hold,
-the sending tile keeps its outputs 30 ps past its registers' mean clock and
-the receiving tile allows its inputs 15 ps before it, which covers the 45 ps
-between the clocks of neighbouring tile pins, early launch against late
-capture at FF.
+register) and the remaining 15% (188 ps) for the channel, skew and setup
+uncertainty (40 ps). The tile constraints therefore set an output delay of
+65% and an input delay of 50% of the period on every tile port.
+
+For hold, the sending tile keeps its outputs 30 ps past its registers' mean
+clock and the receiving tile takes its inputs from its own mean clock on,
+the earliest arrival that the port budgets allow. That leaves 30 ps between
+the clock pins of neighbouring tiles, early launch against late capture
+with the common part of the tree credited. On C22 neighbours in a row come
+to 11 ps at FF. Neighbours in a column share only the root and come to
+22 ps: 17 ps of on-chip variation on the 170 ps below the root and 5 ps by
+which the north half of the tree lies behind the south half. Control inputs come
+from the top's registers and keep 30 ps of early arrival.
 
 The cluster's ports have 450 ps (core inputs), 550 ps (core outputs),
 500 ps (NoC inputs) and 450 ps (NoC outputs), each counted from the mean
@@ -261,13 +302,14 @@ Tile inside                  PEs in the four quadrants, NoC slice registers in a
                              M6, north edge to south edge)
 Tile array                   Two rows of four, all R0, channels at most 12 um
                              and free of cells
-West strip                   Ingress along the die edge, clock root and tile
-                             gates at mid-height, SRAMs at the north and south
-                             ends with their pins facing the middle of the die,
-                             sequencer next to tile column 0
+West strip                   Ingress along the die edge, clock roots at
+                             mid-height, SRAMs at the north and south ends with
+                             their pins facing the middle of the die, sequencer
+                             and status next to tile column 0
 East strip                   Egress next to tile column 3
-North and south margins      NoC ports over each column's slice pins, rows for
-                             the repeaters of nets to the east strip
+North and south margins      NoC ports over each column's slice pins, the tile
+                             clock trees and gates, rows for the repeaters of
+                             nets to the east strip
 Routing                      Tile M1 to M6, top M1 to M7
 Tile grid                    M1 and M2 rails, M5 and M6 straps, supply pins on M6
 Cluster grid                 M7 straps onto tile M6, M8 and M9 mesh, one bump

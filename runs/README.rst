@@ -31,6 +31,17 @@ T9    tile     final, GDS   +43.3 / +94.3             0              +9.7 / +7.6
 C12   cluster  eco, GDS     +97.8 / +24.3             0              +12.0 / +10.1   0          0     48,322, 66.7%        `hold_classes`_
 C13   cluster  eco, GDS     +146.4 / +30.9            0              +12.0 / +10.8   0          0     48,309, 66.7%        `release_2`_
 C14   cluster  eco, GDS     +146.4 / +30.8            0              +18.6 / +11.0   0          0     48,339, 66.7%        `release_2`_
+T10   tile     final, GDS   +44.3 / +89.9             0              +11.1 / +9.7    0          0     n/a                  `cluster_matched_tree`_
+C15   cluster  eco, GDS     +90.0 / +7.6              0              +19.9 / -9.5    0          0     n/a                  `cluster_matched_tree`_
+T11   tile     final, GDS   +59.3 / +69.0             0              +11.3 / +12.2   0          0     n/a, 62.8%           `cluster_matched_tree`_
+C16   cluster  eco, GDS     +84.1 / +15.1             0              +17.2 / +11.0   0          0     48,429, 66.8%        `cluster_matched_tree`_
+C17   cluster  eco, GDS     +91.2 / +4.5              0              +13.7 / +10.7   0          0     48,425, 66.8%        `cluster_matched_tree`_
+T12   tile     final, GDS   +30.0 / +99.8             0              +11.0 / +7.8    0          0     n/a                  `cluster_matched_tree`_
+C19   cluster  eco, GDS     +137.6 / +46.9            0              +13.4 / +12.7   0          0     48,376, 66.8%        `cluster_matched_tree`_
+C20   cluster  eco, GDS     +105.7 / +44.9            0              +13.1 / +12.8   0          0     48,387, 66.8%        `cluster_matched_tree`_
+T13   tile     final, GDS   +24.1 / +72.1             0              +9.6 / +6.8     0          0     3,495, 63.4%         `cluster_matched_tree`_
+T14   tile     final, GDS   +23.2 / +91.1             0              +13.4 / +6.8    0          0     n/a                  `cluster_matched_tree`_
+C22   cluster  eco, GDS     +73.3 / +45.6             0              +12.6 / +11.6   0          0     48,352, 66.7%        `cluster_matched_tree`_
 ===== ======== ============ ========================= ============== ============== ========== ===== ==================== ====================
 
 .. _tile_tree: tile_tree.rst
@@ -54,6 +65,8 @@ C14   cluster  eco, GDS     +146.4 / +30.8            0              +18.6 / +11
 .. _cluster_noc_budgets: cluster_noc_budgets.rst
 .. _cluster_supply_bumps: cluster_supply_bumps.rst
 .. _hold_classes: hold_classes.rst
+.. _cluster_matched_tree: cluster_matched_tree.rst
+.. _release_4: release_4.rst
 
 T5 and C5 are the first runs with the tile's M6 straps centred (see the
 tile's sign-off record). Overflow is 0 where global routing ends with free
@@ -75,6 +88,14 @@ path, and C14 repairs the core clock's hold with 6 ps more in hand. T9 and
 C14 are the layouts of release 1.0 (`release_2`_). The release run rebuilt
 them unchanged from a clean clone and signed them off with ``--release``
 (`release_3`_).
+
+T10 to T14 and C15 to C22 build the tile trees of release 1.1 by hand
+(`cluster_matched_tree`_). C15's NoC hold at FF is that of the flow's final
+report before the budgets were read again on the SPEF. C18 (T11 under C17's
+trees) failed the flat ``noc_in`` setup by 1.6 ps and C21 (the trees one
+row further out) widened the pin spread; neither went further. T15 asked
+for a tighter tree in T13 and got the same layout. T13 and C22 are the
+layouts of release 1.1 (`release_4`_).
 
 T6 and C9 were signed off by ``make signoff`` from a clean checkout
 (`release_1`_); earlier whole runs of the cluster are in
