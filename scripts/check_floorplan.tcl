@@ -468,9 +468,9 @@ proc check_tile {} {
   }
 
   check_edges {
-    west {clk rst ctl_* scan_en scan_in* link_w_* chain_in* res_in*}
+    west {clk noc_clk rst ctl_* scan_en scan_in* link_w_* chain_in* res_in*}
     east {link_e_* chain_out* res_out* scan_out*}
-    north {noc_clk noc_rst noc_in* link_n_*}
+    north {noc_rst noc_in* link_n_*}
     south {noc_out* link_s_*}
   }
 
@@ -647,9 +647,9 @@ proc check_cluster {} {
   verdict macros/srams $faults "two SRAMs in the west strip, one at each end, pins towards the middle"
 
   check_edges {
-    west {clk s_axis_*}
+    west {clk noc_clk s_axis_*}
     east {m_axis_*}
-    north {noc_clk noc_in*}
+    north {noc_in*}
     south {noc_out*}
   }
 
