@@ -12,68 +12,111 @@ crosses the cluster with one register in every tile.
 
 ## Status
 
-Release 1.0. Both levels are signed off on the layouts T9 (tile) and C14
-(cluster), built from the frozen RTL (commit `03e00b1`). The release run
-was one uninterrupted `make signoff SIGNOFF_ARGS=--release` in a clean
-clone of commit `ab0addc` beside the project: it rebuilt both levels from
-the RTL to GDS and gave SIGNOFF PASS with `--release` on the tile (28
-items) and on the cluster (30 items), `lock` and `record` included, and
-every check of the project's own passed. `make handoff` then built the
-hand-off from that build. The record is
-[runs/release_3.rst](runs/release_3.rst). The figures in
-[runs/signoff.csv](runs/signoff.csv) were written by the `--record` run
-that first signed off these layouts
-([runs/release_2.rst](runs/release_2.rst)); the release run's `record`
-check compared its own figures with them, and they are equal.
-[signoff/pending](signoff/pending) has no open item. The tile is 75.33 um
-square (5,675 um2) and the cluster 393.93 by 187.11 um (73,708 um2),
-inside the die-area goals.
+Release 1.1. Both levels are signed off on the layouts T13 (tile) and C22
+(cluster), built from the frozen RTL (commit `03e00b1`). Release 1.1
+recovers area and power from 1.0 by a new clocking of the cluster: the
+tile trees of both clocks are built by hand with the same cells and wire
+lengths on every branch, the tile gates stand at their leaves in the
+margins, and the NoC clock enters on the west edge beside its tree's root
+([runs/cluster_matched_tree.rst](runs/cluster_matched_tree.rst)). The
+hold buffers of the whole cluster fell from 16,371 to 10,733, the flat
+core skew at SS from 91.5 to 53.7 ps and the full-load standard-cell power
+from 42.68 to 40.27 mW.
 
-Known weaknesses: eight mutants of sign-off's draw survive (six in the tile,
-two in the cluster). One is proved equivalent, one (a NoC payload bit) is
-caught only by the tile-pin check of `make test`, and six are argued
-unreachable at the ports in [tb/README.rst](tb/README.rst); directed port
-sequences for each found no difference. The SRAM figures rest on the kit's
-typical-only view. Sign-off's `rtl` check on the tile rests on random cycles for
-17 of its 12,559 compare points; the project's own proof of the final tile
-netlist against the RTL (`make check-equiv-final`, run on the release
-build after the release run) leaves none open. The worst hold is +6.9 ps in the tile and
-+6.3 ps at the top, and the NoC inputs' setup is +14.7 ps flat at SS,
-so any later change must be judged by a sign-off run. The NoC inputs still
-carry 1,700 hold buffers at the top, because sign-off reads their earliest
-arrival at the tile pins ([runs/cluster_noc_budgets.rst](runs/cluster_noc_budgets.rst)).
+The `--record` run on these layouts gave SIGNOFF PASS at both levels (27
+and 29 items) with every own check passing, and wrote
+[runs/signoff.csv](runs/signoff.csv). The release run was one
+uninterrupted `make signoff SIGNOFF_ARGS=--release` in a clean clone of
+commit `3250c5f` beside the project, followed by `make handoff` and the
+test of the hand-off's standalone SDCs; its record is
+[runs/release_4.rst](runs/release_4.rst). Release 1.0 (T9 and C14) stays
+buildable from commit `ab0addc` ([runs/release_3.rst](runs/release_3.rst)).
+The tile is 75.33 um square (5,675 um2) and the cluster 393.93 by 187.11 um
+(73,708 um2), inside the die-area goals.
+
+[signoff/pending](signoff/pending) holds no item of sign-off's. It lists
+three targets of release 1.1 that the project's own scripts measure and
+that were missed: the cluster's hold buffers (10,733 against 9,000), a
+tile's hold buffers on neighbour inputs (696 against 400) and the
+neighbouring tile pins at FF (22.2 ps against 20 ps). The specification's
+port budgets let a tile input change at the tile's mean clock at the
+earliest, so each tile pads its inputs for its own clock spread, and tiles
+in one column share only the root of the tree, which leaves 17 ps of
+on-chip variation between their pins.
+
+Known weaknesses: eight mutants of sign-off's own draw survive (six in the
+tile, two in the cluster). One is proved equivalent, one (a NoC payload
+bit) is caught only by the tile-pin check of `make test`, and six are
+argued unreachable at the ports in [tb/README.rst](tb/README.rst). Two
+further draws at each level (seeds 101 and 102) fall under sign-off's bar
+in three of four cases: tile 102 and cluster 101 catch 24 of 30 and
+cluster 102 catches 23. Of their 35 survivors, twelve are visible at the
+cluster's ports, mostly FMA rounding corners and reductions resumed across
+a swap. Eleven of these were shown with one-off cases that the locked
+testbench does not hold yet, and their tests follow in a later release
+([runs/mutant_draws.rst](runs/mutant_draws.rst)). The SRAM figures rest on
+the kit's typical-only view. Sign-off's `rtl` check on the tile rests on
+random cycles for 18 of its 12,559 compare points; the project's own proof
+of the final tile netlist against the RTL (`make check-equiv-final`)
+leaves none open. The north half of the tile trees lies up to 7 ps behind
+the south half at SS, because its wires hop between M6 and M7 at the
+supply straps of the north margin, and the amount varies from run to run
+with the routing around it. The worst hold is +6.6 ps in the tile and the
+NoC inputs still carry 1,853 hold buffers at the top, because sign-off
+reads their earliest arrival at the tile pins
+([runs/cluster_noc_budgets.rst](runs/cluster_noc_budgets.rst)). Sign-off's
+`drc` samples windows of each die, and four further draws at each level
+were run for this release ([runs/drc_draws.rst](runs/drc_draws.rst)).
 
 Records of every run are in [runs/](runs/README.rst).
 
 ## Targets and results
 
-Figures at SS (0.63 V, 100 C) unless stated, all from the release run
-(record `release_3`, commit `ab0addc`, layouts T9 and C14). "Sign-off" is
-the `signoff` command; "own" is one of the project's scripts under
-`scripts/`.
+Figures at SS (0.63 V, 100 C) unless stated, from the `--record` run of
+release 1.1 (layouts T13 and C22, commit `3250c5f`) and its own checks.
+"Sign-off" is the `signoff` command; "own" is one of the project's scripts
+under `scripts/`.
 
 | Target | Limit | Tile | Cluster | Source |
 |---|---|---|---|---|
-| Core clock | 1.25 ns, setup slack >= 0 | +56.7 ps | +31.5 ps | sign-off |
-| NoC clock | 1.0 ns | met | met, +14.7 ps flat on `noc_in` | sign-off, own |
-| Hold at FF | >= 0 | +6.9 ps | +6.3 ps (func and shift) | sign-off |
-| Flat timing across both levels | setup and hold >= 0 | | +14.7 ps setup SS, +9.7 ps hold FF | own |
+| Core clock | 1.25 ns, setup slack >= 0 | +34.7 ps | +46.5 ps | sign-off |
+| NoC clock | 1.0 ns | met | met, +28.9 ps flat on `noc_in` | sign-off, own |
+| Hold at FF | >= 0 | +6.6 ps | +11.1 ps (func and shift) | sign-off |
+| Flat timing across both levels | setup and hold >= 0 | | +23.8 ps setup SS, +11.3 ps hold FF | own |
 | Port budgets | 450 / 550 ps core, 500 / 450 ps NoC, from the registers | 50% / 65% split | passes `sdc` | sign-off, own |
-| Core insertion | <= 600 ps | 207 ps mean | 540.0 ps (SS), 307.6 ps (FF) flat | sign-off (tile); own (cluster) |
-| Core skew | <= 100 ps | 15.5 ps | 91.5 ps (SS), 44.0 ps (FF) flat | same |
+| Core insertion | <= 600 ps | 208 ps mean | 506.9 ps (SS), 301.1 ps (FF) flat | sign-off (tile); own (cluster) |
+| Core skew | <= 100 ps | 24.3 ps | 53.7 ps (SS), 24.8 ps (FF) flat | same |
 | Throughput | 32 FMA per cycle | | 32.0 | bench `full_load`, sign-off `goals` |
-| Idle standard-cell power | <= 15% of full load | | 5.9% (2.52 of 42.68 mW) | own, routed netlists |
-| Four tiles without context | <= 58% of full load | | 54.6% | own, routed netlists |
+| Idle standard-cell power | <= 15% of full load | | 5.1% (2.06 of 40.27 mW) | own, routed netlists |
+| Four tiles without context | <= 58% of full load | | 54.3% | own, routed netlists |
 | NoC idle in the power runs | 0 toggles | | 0 | own |
 | Flops behind a clock gate | >= 92% | | 99.62% | own, final netlists |
-| SLVT cells | <= 35% | | 4.9% | own, final netlists |
-| Leakage | <= 5% of full load | | 2.81% | own, final netlists |
-| Static drop at `peak`, bumps as sources | 0.4% tile, 2.0% top | 0.22% | 1.21% (VSS), 1.06% (VDD) | sign-off; maps in `runs/pictures` |
+| SLVT cells | <= 35% | | 2.4% | own, final netlists |
+| Leakage | <= 5% of full load | | 2.33% | own, final netlists |
+| Static drop at `peak`, bumps as sources | 0.4% tile, 2.0% top | 0.19% | 1.21% (VSS), 1.06% (VDD) | sign-off; maps in `runs/pictures` |
 | Channels between tiles | <= 12 um, no cells | | 10.11 um, empty | own, final DEF |
 | Tile utilization at the start of placement | 56% | 55.9% | | own |
 | Die area | tile 5,560 to 5,800 um2, cluster <= 76,000 um2 | 5,675 um2 | 73,708 um2 | sign-off `goals` |
-| Hold buffers | | 1,686 | 2,883 (16,371 in all) | own |
 | Mutants | 26 of 30, 14 of 20 | 26, 18 | 29, 19 | sign-off |
+
+Release 1.1's own targets, measured by `make check-hold-classes`,
+`check-clock-tree`, `check-flat-timing` and `power-runs`:
+
+| Figure | 1.0 | 1.1 target | 1.1 |
+|---|---|---|---|
+| Hold buffers, cluster total (8 tiles and top) | 16,371 | <= 9,000 | 10,733 (missed) |
+| Neighbour-input hold buffers per tile | 1,278 | <= 400 | 696 (missed) |
+| Tile `clk` pin spread, SS / FF | 10.5 / 19.0 ps | <= 10 ps | 6.9 / 5.7 ps |
+| Neighbouring tile pins, early launch to late capture at FF | 33.8 ps (29.1 credited) | <= 20 ps | 26.3 ps, 22.2 ps credited (missed) |
+| Flat core skew, SS / FF | 91.5 / 44.0 ps | <= 70 ps | 53.7 / 24.8 ps |
+| Flat core insertion, SS | 540.0 ps | <= 600 ps | 506.9 ps |
+| Full-load standard-cell power | 42.68 mW | <= 42.68 mW | 40.27 mW |
+| Worst hold, tile / top / flat, FF | +6.9 / +6.3 / +9.7 ps | >= +5 ps, no extra uncertainty | +6.6 / +11.1 / +11.3 ps |
+| `noc_in` setup, flat SS | +14.7 ps | >= +14.7 ps | +28.9 ps |
+
+The neighbouring-pin figure is judged with the shared part of the tree
+credited, as a hold check between the two tiles sees it; the figure as
+1.0 gave it, without that credit, is 26.3 ps.
 
 The SRAM figures rest on the kit's typical-only fakeram view, so the power,
 drop and SRAM timing figures are estimates. The power ratios leave the SRAMs'
@@ -100,9 +143,13 @@ from a clean checkout and runs the sign-off of the tile, then the cluster, then
 the project's own checks (`SIGNOFF_ARGS=--record` writes the record,
 `SIGNOFF_JOBS` sets the jobs). After a release run, `make handoff` writes
 `build/handoff`: the GDS, abstract LEF, timing models at SS, TT and FF,
-netlists, SPEF and constraints of both levels, the three power figures, the
-drop maps, a manifest and checksums (see
-[doc/integration.rst](doc/integration.rst)). Results go to `build/`, which
+netlists, SPEF and standalone constraints of both levels (one SDC for
+each mode and corner, with every port delay as a number), the three power
+figures, the drop maps, a manifest and checksums (see
+[doc/integration.rst](doc/integration.rst)). `make check-handoff-sdc` then
+times the port paths with the hand-off's files alone and compares them
+with the project's own timing, and `make handoff-sdc-faults` shows it
+failing on an SDC that still sources the sign-off helper. Results go to `build/`, which
 should be a link to a folder of your own outside the checkout. The tools
 behind each step, their versions and their notes are in
 [tools/README.rst](tools/README.rst).
@@ -123,3 +170,4 @@ platform with its fakeram views under `$FLOW_HOME` (default
 | [runs/README.rst](runs/README.rst) | Table of layout runs and their records |
 | [tb/README.rst](tb/README.rst) | Testbench runs and what each covers |
 | [scripts/sim/README.rst](scripts/sim/README.rst), [scripts/targets/README.rst](scripts/targets/README.rst) | The project's own checks |
+| [scripts/handoff/README.rst](scripts/handoff/README.rst) | The hand-off's standalone constraints and their test |
