@@ -105,7 +105,7 @@ HANDOFF_FAULTS_DIR ?= build/handoff_faults
 
 handoff-sdc-faults:
 	@if $(MAKE) --no-print-directory check-handoff-sdc HANDOFF_CHECK_DIR=$(HANDOFF_FAULTS_DIR) \
-	  HANDOFF_SDC_CASE=tests/cases/handoff_sdc_source HANDOFF_CHECK_RUNS=cgra_tile.func.SS; then \
+	  HANDOFF_SDC_CASE=tests/cases/checks/handoff_sdc_source HANDOFF_CHECK_RUNS=cgra_tile.func.SS; then \
 	  echo "FAIL handoff SDC faults: the SDC with its source line passed"; exit 1; \
 	fi
 	@grep -q 'couldn.t read file "/opt/signoff/sdc.tcl"' $(HANDOFF_FAULTS_DIR)/standalone/cgra_tile.func.SS.log \
