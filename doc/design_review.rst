@@ -8,7 +8,8 @@ A second reading of the plan and the requirements added cases 13 to 18,
 a reading of the first signed-off layouts as a hand-off added cases 19
 to 23, and a reading of the requirements, the plan and the run records
 before the cluster's clocking was redrawn for release 1.1 added cases 24
-to 31. Each
+to 31, whose measured figures are those of C22 and T13, signed off in the
+release run of commit ``3250c5f``. Each
 row below gives the failing case, its severity, the fix now in the plan and
 the Interface document, and the test or run that covers it. Test names are
 bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).

@@ -6,9 +6,12 @@ hardened tiles and two library SRAMs inside. The chip provides two clocks,
 two resets, the scan and test pins, a bump array for the supply and the
 NoC bus above and below the macro. ``make handoff`` builds everything the
 chip receives from the build of a release run (see Hand-off views below).
-Release 1.0 is the layouts T9 (tile) and C14 (cluster), signed off with
-``--release`` at both levels in the release run of commit ``ab0addc``
-(``runs/release_3.rst``).
+Release 1.1 is the layouts T13 (tile) and C22 (cluster), signed off with
+``--release`` at both levels in the release run of commit ``3250c5f``
+(``runs/release_4.rst``), from whose build the hand-off was made. Release
+1.0 (T9 and C14, commit ``ab0addc``) differs at the macro's edge only in
+the place of ``noc_clk``, which moved from the north edge to the west
+edge.
 
 Clocks
 ------

@@ -220,7 +220,9 @@ The core tree's root taps the register tree where the tiles' registers
 come out level with the top's, on the mean of SS and FF, because the tile
 tree and the top's tree are both made of low-Vt buffers and scale alike.
 On the routed cluster, shared buffers ahead of one root or the other bring
-the two within 10 ps. No buffer is added to a single branch.
+the two within 10 ps. No buffer is added to a single branch. The figures
+below are those of layouts C22 and T13, which the release run of release
+1.1 (commit ``3250c5f``) signed off.
 
 =============================== =========== =================================
 Budget                          Value       Share

@@ -7,7 +7,8 @@ long, balanced afterwards by delay buffers on the routed database. Runs C15
 to C22 replace that with a tree of each clock built by hand, the same cells
 and wire lengths on every branch, and tile runs T10 to T15 move the tile's
 clock pins to the middle of its west edge and set its hold split. C22 and
-T13 are the layouts of release 1.1.
+T13 are the layouts of release 1.1, signed off in its release run
+(commit ``3250c5f``, ``release_4``).
 
 Where the pessimism came from
 -----------------------------

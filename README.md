@@ -27,8 +27,12 @@ The `--record` run on these layouts gave SIGNOFF PASS at both levels (27
 and 29 items) with every own check passing, and wrote
 [runs/signoff.csv](runs/signoff.csv). The release run was one
 uninterrupted `make signoff SIGNOFF_ARGS=--release` in a clean clone of
-commit `3250c5f` beside the project, followed by `make handoff` and the
-test of the hand-off's standalone SDCs; its record is
+commit `3250c5f` beside the project: it rebuilt both levels from the RTL
+to GDS with the same final DEF and gave SIGNOFF PASS with `--release` on
+the tile (28 items) and the cluster (30 items), `lock` and `record`
+included, and every own check passed. `make handoff` and the test of the
+hand-off's standalone SDCs (every port path within 0.001 ps of the
+project's timing) followed in the same clone. The record is
 [runs/release_4.rst](runs/release_4.rst). Release 1.0 (T9 and C14) stays
 buildable from commit `ab0addc` ([runs/release_3.rst](runs/release_3.rst)).
 The tile is 75.33 um square (5,675 um2) and the cluster 393.93 by 187.11 um
