@@ -102,3 +102,46 @@ through buffers only. A path is an endpoint, and the counts come from the
 final databases. The tile pins' arrivals are from the top's SPEF at SS and
 FF. The skew figures are from ``make check-targets`` on C12, and the flat
 figures of C14 are in ``release_2``.
+
+Release 1.1
+-----------
+
+With the matched tile trees (``cluster_matched_tree``) the classes of T13
+and C22, from ``make check-hold-classes`` in the release run:
+
+========================== ======== ====================
+Tile class                 T13      Paths
+========================== ======== ====================
+Inputs from neighbours     696      809
+Control inputs             30       7
+NoC inputs                 44       44
+Scan inputs                9        4
+Shift paths                45       45
+Register to register       0        0
+Outputs                    140      140
+Total                      964      1,049
+========================== ======== ====================
+
+========================== ======== ====================
+Cluster top class          C22      Paths
+========================== ======== ====================
+NoC ports                  1,853    577
+Tile to tile               0        0
+Shift paths                23       21
+Top ports                  835      165
+SRAM pins                  28       24
+Tiles to top registers     256      140
+Top register to register   26       26
+Total                      3,021    953
+========================== ======== ====================
+
+The tile's inputs from neighbours still carry most of its buffers, since
+the port budgets let them change at the tile's mean clock and the median
+padded path would have 6.5 ps of hold without its buffer, under the 10 ps
+that repair keeps in hand. The NoC ports at the top rose from 1,700 to
+1,853. The hand-built NoC tree in the tile took 18 ps off the NoC latency
+at FF that each of them pays, but the tile now takes its NoC inputs from
+its mean clock on and pads 44 of them where T9 padded 220, and the top
+pads the rest. Over the cluster the hold
+buffers fell from 16,371 to 10,733. The ECO repairs hold with the
+constraints' own uncertainty, with no extra 6 ps (``flow_signoff_correlation``).
