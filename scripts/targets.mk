@@ -130,3 +130,28 @@ hold-classes-faults:
 	@grep -q '^FAIL hold/cgra_tile/total: 1 of 3 ' $(HOLD_FAULTS_DIR)/cgra_tile.log \
 	  && grep -q '^FAIL hold/inputs: no file .*cgra_cluster.odb' $(HOLD_FAULTS_DIR)/cgra_cluster.log \
 	  || { echo "FAIL hold classes: the faults were not reported as expected"; false; }
+
+# Windows that sign-off's drc draws covered together: make drc-windows
+# DRC_LEVEL=cgra_cluster DRC_FOLDERS="OUT1/drc OUT2/drc ..."
+.PHONY: drc-windows drc-windows-faults
+PYTHON_EXE ?= python3
+DRC_LEVEL ?= cgra_cluster
+DRC_FOLDERS ?= build/signoff/$(DRC_LEVEL)/drc
+DRC_WINDOWS_CASES := tests/cases/checks/targets/drc_windows
+
+drc-windows:
+	$(PYTHON_EXE) scripts/targets/drc_windows.py --all $(DRC_LEVEL) $(DRC_FOLDERS)
+
+# Clips that place on one window each must pass, and a clip that fits
+# several windows or none must fail
+drc-windows-faults:
+	@mkdir -p build/targets
+	@$(PYTHON_EXE) scripts/targets/drc_windows.py fault $(DRC_WINDOWS_CASES)/good > build/targets/drc_windows_good.log \
+	  || { cat build/targets/drc_windows_good.log; false; }
+	@! $(PYTHON_EXE) scripts/targets/drc_windows.py fault $(DRC_WINDOWS_CASES)/bad > build/targets/drc_windows_bad.log
+	@! $(PYTHON_EXE) scripts/targets/drc_windows.py --all fault $(DRC_WINDOWS_CASES)/good > build/targets/drc_windows_all.log
+	@grep -q 'window0.gds: 1 shapes fit columns \[0, 1\] and rows \[0, 1\], not one window' build/targets/drc_windows_bad.log \
+	  && grep -q 'window2.gds: no shapes on the routing layers' build/targets/drc_windows_bad.log \
+	  && grep -q '^FAIL fault: 4 windows never drawn' build/targets/drc_windows_all.log \
+	  || { echo "drc_windows.py did not fail as it must"; cat build/targets/drc_windows_*.log; false; }
+	@echo "PASS drc windows: the bad clips failed"
