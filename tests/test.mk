@@ -1,6 +1,6 @@
 # Unit tests, the case files and every testbench run: the project's test command
 
-.PHONY: test test-model test-cases test-fma test-bench test-bench-bad
+.PHONY: test test-model test-cases test-fma test-fma-long test-bench test-bench-bad
 
 test: test-model test-cases test-fma test-bench test-bench-bad
 
@@ -12,6 +12,10 @@ test-cases:
 
 test-fma:
 	$(MAKE) -C tests/unit/fma run
+
+# A million random operations against the model, run by make signoff
+test-fma-long:
+	$(MAKE) -C tests/unit/fma long long-bad
 
 # Every run again with the check at every tile's pins, which sign-off's bench
 # may not hold

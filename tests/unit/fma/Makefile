@@ -6,10 +6,29 @@ SCALE ?= 1
 VECTORS := $(BUILD)/vectors_$(SEED)_$(SCALE).txt
 SOURCES := $(ROOT)/rtl/cgra_fma.sv $(ROOT)/tests/unit/fma/tb_cgra_fma.sv
 
-.PHONY: run lint clean
+.PHONY: run long long-bad lint clean
 
 run: $(BUILD)/obj/Vtb_cgra_fma $(VECTORS)
 	$(BUILD)/obj/Vtb_cgra_fma +vectors=$(VECTORS)
+
+# Random run at volume, with the corner classes counted from the model
+LONG_SEED ?= 1
+LONG_FLOOR := 1000000
+BENCH := $(BUILD)/obj/Vtb_cgra_fma
+
+long: $(BENCH)
+	python3 run_long.py --bench $(BENCH) --seed $(LONG_SEED) --floor $(LONG_FLOOR) \
+		--out $(BUILD)/long_$(LONG_SEED).txt
+
+# One changed sum and far too few operations, which the long run must report
+long-bad: $(BENCH)
+	! python3 run_long.py --bench $(BENCH) --floor $(LONG_FLOOR) \
+		--vectors $(ROOT)/tests/cases/checks/fma/one_bad_sum.txt > $(BUILD)/long_bad.log 2>&1
+	grep -q '^FAIL: mismatches between the RTL and the model: 1$$' $(BUILD)/long_bad.log
+	grep -q '^FAIL: vector lines that disagree with the model: 1 (first at line 4,' $(BUILD)/long_bad.log
+	grep -q '^FAIL: operations checked: 8, below the floor of $(LONG_FLOOR)$$' $(BUILD)/long_bad.log
+	grep -q '^FAIL: no hits in class sum_underflow$$' $(BUILD)/long_bad.log
+	@echo "long-bad: the long run failed on the fault case as expected"
 
 lint:
 	verilator --lint-only -Wall $(ROOT)/rtl/cgra_fma.sv
@@ -24,4 +43,4 @@ $(BUILD)/obj/Vtb_cgra_fma: $(SOURCES)
 	verilator --binary --timing -j 2 -Mdir $(BUILD)/obj --top-module tb_cgra_fma $(SOURCES)
 
 clean:
-	rm -rf $(BUILD)/obj $(BUILD)/vectors_*.txt
+	rm -rf $(BUILD)/obj $(BUILD)/vectors_*.txt $(BUILD)/long_*.txt $(BUILD)/long_bad.log
