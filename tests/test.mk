@@ -1,8 +1,8 @@
 # Unit tests, the case files and every testbench run: the project's test command
 
-.PHONY: test test-model test-cases test-fma test-fma-long test-bench test-bench-bad
+.PHONY: test test-model test-cases test-fma test-fma-long test-tile test-tile-bad test-bench test-bench-bad
 
-test: test-model test-cases test-fma test-bench test-bench-bad
+test: test-model test-cases test-fma test-tile test-tile-bad test-bench test-bench-bad
 
 test-model:
 	python3 -m unittest discover -s model -t .
@@ -16,6 +16,13 @@ test-fma:
 # A million random operations against the model, run by make signoff
 test-fma-long:
 	$(MAKE) -C tests/unit/fma long long-bad
+
+# The tile alone at its pins, and its bench on a wrong expected sum
+test-tile:
+	$(MAKE) -C tests/unit/tile run
+
+test-tile-bad:
+	$(MAKE) -C tests/unit/tile bad
 
 # Every run again with the check at every tile's pins, which sign-off's bench
 # may not hold
