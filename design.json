@@ -67,7 +67,8 @@
       "+test=errors",
       "+test=bist",
       "+test=random",
-      "+test=bist +sram_fault"
+      "+test=bist +sram_fault",
+      "+test=cases +play=reach_fma,reach_resume,reach_send"
     ]
   },
   "spec": [

@@ -41,15 +41,15 @@ Port          Dir    Description
 Ingress (AXI4-Stream slave, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-====================== ===== ===============================================
-Port                   Dir   Description
-====================== ===== ===============================================
-``s_axis_tdata[127:0]`` in   Beat data
-``s_axis_tuser[1:0]``  in    Packet type, constant over a packet
-``s_axis_tlast``       in    Last beat of the packet
-``s_axis_tvalid``      in    Beat valid
-``s_axis_tready``      out   Beat accepted when ``tvalid`` and ``tready``
-====================== ===== ===============================================
+======================== ===== ===============================================
+Port                     Dir   Description
+======================== ===== ===============================================
+``s_axis_tdata[127:0]``  in    Beat data
+``s_axis_tuser[1:0]``    in    Packet type, constant over a packet
+``s_axis_tlast``         in    Last beat of the packet
+``s_axis_tvalid``        in    Beat valid
+``s_axis_tready``        out   Beat accepted when ``tvalid`` and ``tready``
+======================== ===== ===============================================
 
 Egress (AXI4-Stream master, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -86,21 +86,21 @@ otherwise. There is no back pressure.
 Memory BIST, status and scan (``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-============================ ===== ==========================================
-Port                         Dir   Description
-============================ ===== ==========================================
-``mbist_start``              in    Starts the memory test (see below)
-``mbist_done``               out   Set when the test has finished
-``mbist_fail[1:0]``          out   Bit i set when SRAM i miscompared
-``status_bad_packet``        out   Sticky: a packet was dropped
-``status_refused_load``      out   Sticky: a load command was refused
-``status_overrun``           out   Sticky: a PE's result was lost to an overrun
-``status_pair_error``        out   Sticky: a PE saw one FMA operand without the other
-``status_overrun_count[7:0]`` out  Overruns, saturating at 255
-``scan_en``                  in    Scan shift enable
-``scan_in[11:0]``            in    Scan chain inputs
-``scan_out[11:0]``           out   Scan chain outputs
-============================ ===== ==========================================
+============================== ===== ==========================================
+Port                           Dir   Description
+============================== ===== ==========================================
+``mbist_start``                in    Starts the memory test (see below)
+``mbist_done``                 out   Set when the test has finished
+``mbist_fail[1:0]``            out   Bit i set when SRAM i miscompared
+``status_bad_packet``          out   Sticky: a packet was dropped
+``status_refused_load``        out   Sticky: a load command was refused
+``status_overrun``             out   Sticky: a PE's result was lost to an overrun
+``status_pair_error``          out   Sticky: a PE saw one FMA operand without the other
+``status_overrun_count[7:0]``  out   Overruns, saturating at 255
+``scan_en``                    in    Scan shift enable
+``scan_in[11:0]``              in    Scan chain inputs
+``scan_out[11:0]``             out   Scan chain outputs
+============================== ===== ==========================================
 
 Sticky flags and the count are cleared by ``rst_n`` only. Scan chains 0 to 4
 run through tile row 0 from west to east, chains 5 to 9 through tile row 1,
@@ -392,11 +392,233 @@ stays in its own domain.
 Memory BIST
 -----------
 
-A high ``mbist_start`` is taken while the library is idle (no library write
-packet in progress and no load running); the user must not assert it
-otherwise. The test runs March C- on both SRAMs in parallel, with 64-bit
-backgrounds of all zeros and all ones: up (w0); up (r0, w1); up (r1, w0); down
-(r0, w1); down (r1, w0); up (r0). ``mbist_done`` rises within 6,000 cycles,
-with ``mbist_fail`` showing which SRAM miscompared, and both hold until the next
-start or reset. While the test runs, ``s_axis_tready`` is low. The test leaves
-every library word zero.
+The test runs March C- on both SRAMs in parallel, with 64-bit backgrounds of
+all zeros and all ones: up (w0); up (r0, w1); up (r1, w0); down (r0, w1);
+down (r1, w0); up (r0). It is started by ``mbist_start`` sampled high at a
+rising edge of ``clk``. ``mbist_done`` rises within 6,000 cycles of that edge,
+with ``mbist_fail`` showing which SRAM miscompared, and both hold until the
+next start or reset. The test leaves every library word zero.
+
+The ingress can still take a beat at each of the two edges after the one that
+samples ``mbist_start``. From the third edge on, ``s_axis_tready`` is low
+until ``mbist_done`` rises. The test itself waits until the library is idle,
+so a load always goes first when the two meet:
+
+* A load that is running when ``mbist_start`` is sampled, or whose command is
+  taken at one of the next two edges, reads its set as the library stood
+  before the test. The test starts after the load's last library read.
+* A load command taken after the test reads the cleared library, so that
+  slot loads as idle PEs.
+
+For example, with ``mbist_start`` high at edge 0 and a load command taken at
+edge 1, the slot receives the set that was written before the test, and
+``mbist_done`` rises once the load and then the test have finished.
+
+A library write packet must not be in progress when ``mbist_start`` is
+sampled, and none may start at the two edges after it.
+
+Tile pins
+---------
+
+The array is built from eight copies of one hardened tile, ``cgra_tile``. Tile
+``u_tile_rR_cC`` holds PE rows 2R and 2R+1 and PE columns 2C and 2C+1, and
+inside the tile the PEs are numbered by local row i and local column j (0 or
+1), so PE (i,j) of the tile is PE (2R+i, 2C+j) of the array. This section
+gives the rules at the tile's own pins, for a bench or a block that drives
+one tile alone. The top level keeps every rule below and uses only part of
+what they allow, as the last table shows.
+
+Pins
+~~~~
+
+============================== ===== ===================================================
+Pin                            Dir   Description
+============================== ===== ===================================================
+``clk``                        in    Core clock, from the tile's clock gate in the cluster
+``rst``                        in    Core reset, active high
+``noc_clk``                    in    NoC clock
+``noc_rst``                    in    NoC reset, active high, synchronous to ``noc_clk``
+``link_w_in[67:0]``            in    Row i (bits 34i+33 to 34i) into PE (i,0)
+``link_w_out[67:0]``           out   Row i out of PE (i,0)
+``link_e_in[67:0]``            in    Row i into PE (i,1)
+``link_e_out[67:0]``           out   Row i out of PE (i,1)
+``link_n_in[67:0]``            in    Column j (bits 34j+33 to 34j) into PE (0,j)
+``link_n_out[67:0]``           out   Column j out of PE (0,j)
+``link_s_in[67:0]``            in    Column j into PE (1,j)
+``link_s_out[67:0]``           out   Column j out of PE (1,j)
+``chain_in[49:0]``             in    Row i (bits 25i+24 to 25i) into PE (i,0)
+``chain_out[49:0]``            out   Row i out of PE (i,1)
+``res_in[71:0]``               in    Row i (bits 36i+35 to 36i) into PE (i,0)
+``res_out[71:0]``              out   Row i out of PE (i,1)
+``ctl_swap``                   in    Swap request
+``ctl_slot[2:0]``              in    Slot of the swap
+``ctl_active``                 in    The tile's mask bit for the swap
+``ctl_drained``                out   No valid word inside the tile
+``ctl_error[1:0]``             out   Overruns and pair errors of the four PEs
+``noc_in[143:0]``              in    NoC slice of the tile's column
+``noc_out[143:0]``             out   The same slice, one register later
+``scan_en``                    in    Scan shift enable
+``scan_in[4:0]``               in    Scan chain inputs, four on ``clk``, one on ``noc_clk``
+``scan_out[4:0]``              out   Scan chain outputs, tied low in the RTL
+============================== ===== ===================================================
+
+Inside the tile, the east output of PE (i,0) feeds the west input of PE (i,1)
+and the reverse, and the south output of PE (0,j) feeds the north input of PE
+(1,j) and the reverse. These links cannot be seen at the pins.
+
+Words
+~~~~~
+
+====== ====== =================================================================
+Word   Bits   Fields
+====== ====== =================================================================
+Link   34     Valid (33), last (32), data (31 to 0)
+Chain  25     Valid (24), slot (23 to 21), slice (20 and 19), hop count (18 to
+              16), data (15 to 0)
+Result 36     Valid (35), hop count (34 to 32), data (31 to 0)
+====== ====== =================================================================
+
+Only the valid bit of an invalid word is defined. The tile ignores every other
+bit of an invalid input word. The other bits of an invalid output word can
+hold anything, usually what the register held before, so a receiver must read
+data, last and hop count only together with valid. The cluster does so: a PE
+reads a word only with its valid, and the egress masks the hop count with it.
+
+Edges
+~~~~~
+
+All rules count rising edges of the tile's ``clk``. In the cluster this is
+the output of the tile's clock gate, so a closed gate removes edges and
+changes nothing else. Inputs are sampled at an edge, and every output is a
+register. A link word that a PE routes from an input pin to an output pin is
+on the output at the next edge, as it would be sampled by the neighbouring
+tile.
+
+Reset
+~~~~~
+
+``rst`` passes one pin register, so the PEs are reset at the edge after each
+edge at which ``rst`` is high. One edge with ``rst`` high is enough. That is
+the tile's share of the reset budget in the Resets section (the pin register
+and one edge with every register in reset). With ``rst`` high at edges a to
+b:
+
+* every PE register is reset at edges a+1 to b+1. This empties the pipelines,
+  switch outputs, delay lines, chain, pending and result registers, clears
+  the accumulators and the valid bit of every slot, and leaves no slot active.
+* input words sampled at edges a to b+1 have no effect after the reset. A link
+  word sampled at edge a can still be forwarded, because the reset reaches the
+  PEs one edge later.
+* every output word is invalid from edge a+2 on until new input words arrive,
+  and ``ctl_error`` is 0 from edge a+3 on.
+* input words are taken again from edge b+2.
+
+A slot counts as loaded again only once it has taken all three slices after
+the reset (see Chains below). Its configuration bits and accumulator keep
+their old values, as the Resets section says, but a slot that a lone slice-2
+word makes valid after a reset has no defined configuration or accumulator
+and must not be swapped to.
+
+The NoC slice has its own reset and is not affected by ``rst``. A valid word
+sampled on ``noc_in`` is on ``noc_out`` at the next ``noc_clk`` edge, with
+the payload held as at the cluster's ports, except that a word sampled while
+``noc_rst`` was set at the edge before never passes, and a word sampled at
+the first edge of ``noc_rst`` may pass or not.
+
+Swaps
+~~~~~
+
+``ctl_slot`` and ``ctl_active`` are read only at an edge at which
+``ctl_swap`` is high, and ``ctl_swap`` is high at one edge per swap.
+``ctl_slot`` must be below ``NUM_CONTEXTS``. With ``ctl_swap`` sampled at
+edge s, the PEs' select register takes the slot at edge s+1, and link words
+sampled from edge s+2 on are handled in the new context. These are cycles 1
+to 3 of the swap timing table.
+
+A swap must find the tile drained. ``ctl_drained`` must have been high at an
+edge at least three edges after the last valid link input word, and no valid
+link input word may arrive from that edge up to edge s+1. A swap may name a
+slot from the fourth edge after the last chain word for that slot was
+sampled.
+
+At the swap, the old slot keeps its accumulator, so a later swap back resumes
+its partial sums. A swap to the slot that is already selected changes
+nothing. Each PE then works on the new slot if ``ctl_active`` is set and the
+slot's valid bit is set in that PE. Otherwise the PE has no active slot. It
+ignores its link inputs, sends no valid link word and issues nothing, while
+its chain and result stages still pass words. A swap to a slot that was never
+loaded since the reset is therefore legal at the pins and leaves every PE
+without an active slot.
+
+Chains
+~~~~~~
+
+A valid chain word on row i is for PE (i,0) if its hop count is 0 and for PE
+(i,1) if it is 1. A word with a count of 2 to 7 passes both PEs and is on
+``chain_out`` of the same row at the second edge after it is sampled, with
+the count lowered by 2 and every other field unchanged. A word that a PE
+takes never leaves the tile.
+
+A taken word writes configuration bits 16k+15 to 16k of the named slot in its
+PE, where k is the slice. Slice 0 also clears the slot's valid bit and sets
+its accumulator to +0, and slice 2 sets the valid bit. Slices 1 and 2 leave
+the accumulator alone. A taken word must name a slot below ``NUM_CONTEXTS``
+and a slice below 3.
+
+Words may come in any order and with any gaps, mixed over slots and PEs. A
+slot is loaded once it has taken all three slices since the last reset, and
+it is valid if its last slice-0 word was followed by a slice-2 word. The
+cluster sends PE (i,1)'s three words before those of PE (i,0), each PE's in
+the order 0, 1, 2. The tile takes other orders just as well, for example a
+PE's own words before its neighbour's. A lone slice-2 word into a suspended
+slot rewrites the slot's immediate, and the next swap back resumes the
+slot's partial sums with the new immediate.
+
+No taken word may name the selected slot while the tile is active, that is
+after a swap with ``ctl_active`` high and until the next swap or reset. The
+PEs read that slot's configuration at every edge, so a word could change it
+in the middle of a reduction, or make the slot active before all its slices
+are in. What the tile does then is undefined. The sequencer refuses a load
+into the active slot, so the cluster never sends such a word.
+
+Results
+~~~~~~~
+
+A valid word on ``res_in`` row i is on ``res_out`` row i at the second edge
+after it is sampled, with the hop count raised by 2 and the data unchanged.
+Its hop count must be at most 5. Result words pass whether or not the PEs
+have an active slot. A finished sum joins the path with a hop count of 0, so
+on ``res_out`` a sum of PE (i,1) has count 0 and a sum of PE (i,0) count 1.
+The word from the west goes first and the sum waits in the pending register,
+as described under Processing element.
+
+Status
+~~~~~~
+
+``ctl_drained`` is high when none of the four PEs holds a valid word in its
+delay lines, FMA stages, switch outputs, pending or result register. It comes
+from a pin register and so follows the PEs one edge late. ``ctl_error``
+reports overruns and pair errors of the four PEs, and it stays 0 as long as
+none has occurred since the reset. The sticky flags and the overrun count
+are kept at the top level.
+
+Sequences outside the cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The cluster gives a tile only part of what these rules allow:
+
+============================================ ============================ =================================
+Pin sequence                                 Tile                         In the cluster
+============================================ ============================ =================================
+``rst`` high at one edge                     Resets every PE register     ``rst`` lasts several edges,
+                                                                          because ``rst_n`` lasts at least
+                                                                          6 cycles
+Swap to a slot not loaded since the reset    No PE becomes active         The sequencer drops the swap
+A PE's own chain words before its            Loaded as sent               Farthest PE first
+neighbour's
+Lone slice-1 or slice-2 word                 Rewrites 16 bits and keeps   Whole loads only
+                                             the accumulator
+Taken word naming the selected slot of an    Undefined                    The sequencer refuses the load
+active tile
+Data, last or hop count of an invalid word   Undefined                    Never read
+============================================ ============================ =================================

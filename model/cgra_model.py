@@ -44,6 +44,11 @@ LAST_NEVER = 3
 FLAG_NAMES = ('bad_packet', 'refused_load', 'overrun', 'pair_error',
               'overrun_count')
 
+# Rising edges after the one that samples mbist_start at which the ingress
+# can still take a beat, and how many of them a command beat uses
+MBIST_OPEN_EDGES = 2
+COMMAND_EDGES = 2
+
 
 class ModelError(Exception):
     """The input breaks a rule of the interface or cannot be modelled."""
@@ -286,6 +291,7 @@ class Cluster:
         self.sums = []          # (step, row, col, value) in egress order
         self.overrun_events = []
         self.swap_steps = []
+        self.memory_tests = 0
         self.drain_marks = []   # sums made before each drain event
         self.log = []
 
@@ -396,6 +402,18 @@ class Cluster:
                 active = (mask >> tile_of(row, col)) & 1
                 self.pe_slot[row][col] = slot if active else None
         self.log.append(f'step {self.steps}: swap to slot {slot}, mask {mask:02x}')
+
+    def memory_test(self):
+        """The memory test, once every load taken before it has read its set.
+
+        The ingress takes no beat while it runs, which is long enough for the
+        array to drain, and it leaves every library word zero."""
+        if self.packet_type == LIBRARY_WRITE:
+            raise ModelError('memory test inside a library write packet')
+        self.drain()
+        self.library = [0] * LIB_WORDS
+        self.memory_tests += 1
+        self.log.append(f'step {self.steps}: memory test')
 
     def drained(self):
         return (not any(self.injection)
@@ -548,7 +566,8 @@ class Cluster:
 # Stimulus files
 
 def read_stim(path):
-    """Events of a stimulus file: ('B', tuser, tlast, tdata), ('G', n) or ('D',)."""
+    """Events of a stimulus file: ('B', tuser, tlast, tdata), ('G', n), ('D',)
+    or ('M',)."""
     events = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -563,8 +582,8 @@ def read_stim(path):
                     events.append(('B', int(fields[1]), int(fields[2]), int(fields[3], 16)))
                 elif fields[0] == 'G' and len(fields) == 2:
                     events.append(('G', int(fields[1])))
-                elif fields[0] == 'D' and len(fields) == 1:
-                    events.append(('D',))
+                elif fields[0] in ('D', 'M') and len(fields) == 1:
+                    events.append((fields[0],))
                 else:
                     raise ValueError('unknown line')
             except ValueError as error:
@@ -572,16 +591,46 @@ def read_stim(path):
     return events
 
 
-def run_events(events, num_contexts=DEFAULT_CONTEXTS, timing=None):
-    cluster = Cluster(num_contexts, timing)
+def run_events(events, num_contexts=DEFAULT_CONTEXTS, timing=None, cluster_class=None):
+    """Runs the events from reset.
+
+    After an M event the beats go on back to back, so the next beats fall on
+    the edges at which the ingress can still take them. A load command taken
+    there runs before the test and reads the library as it stood."""
+    cluster = (cluster_class or Cluster)(num_contexts, timing)
+    open_edges = None
+
+    def edges_pass(count):
+        nonlocal open_edges
+        if open_edges is not None:
+            open_edges -= count
+            if open_edges <= 0:
+                open_edges = None
+                cluster.memory_test()
+
     for event in events:
         if event[0] == 'B':
+            tuser = event[1]
+            if (open_edges is not None and tuser == LIBRARY_WRITE
+                    and cluster.packet_type is None):
+                raise ModelError('a library write starts beside the memory test')
             cluster.beat(*event[1:])
+            edges_pass(COMMAND_EDGES if tuser == COMMAND else 1)
         elif event[0] == 'G':
+            edges_pass(event[1])
             cluster.idle(event[1])
         elif event[0] == 'D':
+            if open_edges is not None:
+                raise ModelError('a drain mark right behind a memory test start')
             cluster.drain()
             cluster.drain_marks.append(len(cluster.sums))
+        elif event[0] == 'M':
+            if open_edges is not None:
+                raise ModelError('a memory test start right behind another')
+            if cluster.packet_type == LIBRARY_WRITE:
+                raise ModelError('memory test inside a library write packet')
+            open_edges = MBIST_OPEN_EDGES
+    edges_pass(MBIST_OPEN_EDGES)
     cluster.drain()
     return cluster
 

@@ -8,6 +8,7 @@ import sys
 import tempfile
 from pathlib import Path
 
+from model.cgra_classes import declared_pairs, reach_lines
 from model.cgra_fp import bf16_mul, fp32_add
 from model.cgra_model import (
     COMMAND, EAST, FLAG_NAMES, IDLE_PE, LAST_A, LAST_B, LAST_EITHER, LAST_NEVER,
@@ -173,6 +174,10 @@ class Case:
     def drain(self):
         self.events.append(('D',))
 
+    def memory_test(self, text=None):
+        self.comment(text or 'memory test start')
+        self.events.append(('M',))
+
     def library_write(self, address, words, text=None):
         self.comment(text or f'library write of {len(words)} words at {address}')
         for beat in library_write_beats(address, words):
@@ -217,11 +222,19 @@ class Case:
 # Running and comparing
 
 def jittered(events, seed):
-    """The events with random source gaps, also inside paired streams."""
+    """The events with random source gaps, also inside paired streams.
+
+    The beats right after a memory test start keep their edges, because a
+    gap there decides whether a load runs before the test."""
     rng = random.Random(seed)
     result = []
+    held = 0
     for event in events:
-        if event[0] == 'B' and rng.random() < 0.25:
+        if event[0] == 'M':
+            held = 2
+        elif event[0] == 'B' and held:
+            held -= 1
+        elif event[0] == 'B' and rng.random() < 0.25:
             result.append(('G', rng.randint(1, 5)))
         result.append(event)
     return result
@@ -263,8 +276,8 @@ def stim_lines(case):
             lines.append(f'B {event[1]} {event[2]} {event[3]:032x}')
         elif event[0] == 'G':
             lines.append(f'G {event[1]}')
-        elif event[0] == 'D':
-            lines.append('D')
+        elif event[0] in ('D', 'M'):
+            lines.append(event[0])
         else:
             lines.append(f'# {event[1]}')
     return lines
@@ -273,7 +286,8 @@ def stim_lines(case):
 def case_expect_lines(case, cluster):
     lines = [HEADER]
     lines += [f'# {text}' for text in case.description]
-    return lines + expect_lines(cluster)
+    return lines + reach_lines(case.events, cluster.num_contexts,
+                               getattr(case, 'declared', ()), expect_lines(cluster))
 
 
 # Cases
@@ -1083,17 +1097,277 @@ def case_turns():
     return case
 
 
+# Cases for single PEs, slots and tiles
+
+BF16_ONE = 0x3F80
+
+
+def case_fma_corners():
+    case = Case('fma_corners', 12, [
+        'FMA corners in every PE: each PE multiplies the upper by the lower',
+        'half of its lane, and every lane carries the same pairs. The first',
+        'reduction after the swap adds zeros only, then come a far-path',
+        'subtraction that rounds back up to 1.0, an exact cancellation, a',
+        'subtraction of 0.25 from 1.25, and products just below and exactly',
+        'at 2^-126.'])
+    grid = [[halves(True) for _ in range(PE_COLS)] for _ in range(PE_ROWS)]
+    case.write_set(15, grid)
+    case.load(15, 3, 0xFF)
+    case.swap(3)
+
+    zero = (0x0000, 0x0000)
+    reductions = (
+        ('zeros only', [zero] * 8, 0x00000000),
+        ('1.0 - 2^-26', [zero] * 6 + [(BF16_ONE, BF16_ONE), (0xB280, BF16_ONE)], 0x3F800000),
+        ('1.0 - 1.0', [zero] * 6 + [(BF16_ONE, BF16_ONE), (0xBF80, BF16_ONE)], 0x00000000),
+        ('1.25 - 0.25', [zero] * 6 + [(0x3FA0, BF16_ONE), (0xBE80, BF16_ONE)], 0x3F800000),
+        ('(1.5 * 2^-64)^2, flushed', [zero] * 7 + [(0x1FC0, 0x1FC0)], 0x00000000),
+        ('(2^-63)^2 = 2^-126, kept', [zero] * 7 + [(0x2000, 0x2000)], 0x00800000),
+    )
+    for text, pairs, _ in reductions:
+        case.packet([(a << 16 | b,) * PE_ROWS for a, b in pairs], text=text)
+
+    wanted = [value for *_, value in reductions]
+    case.check('every PE gives the listed sums',
+               lambda c: len(c.sums_by_pe()) == 32
+               and all(sums == wanted for sums in c.sums_by_pe().values()))
+    return case
+
+
+def case_resume():
+    case = Case('resume', 13, [
+        'Resume in every slot: a partial sum of 1 + 2^-16 (0x3f800080) in',
+        'slots 2 and 4 of every PE, a swap out and back, and one more product',
+        'of 1.0. Then random sets in all six slots, each left with a partial',
+        'sum and resumed after five swaps to the others.'])
+    rng = case.rng
+    contexts = read_num_contexts()
+    ones = [[times_imm(BF16_ONE) for _ in range(PE_COLS)] for _ in range(PE_ROWS)]
+    case.write_set(16, ones)
+    for slot in (2, 4, 5):
+        case.load(16, slot, 0xFF)
+    for slot in (2, 4):
+        case.swap(slot)
+        case.packet([(BF16_ONE << 16,) * PE_ROWS, (0x3780 << 16,) * PE_ROWS],
+                    ending=False, text=f'1 + 2^-16 in slot {slot}')
+        case.swap(5)
+        case.random_packet(8, text='a reduction in slot 5')
+        case.swap(slot)
+        case.packet([(BF16_ONE << 16,) * PE_ROWS], text=f'slot {slot} ends at 2 + 2^-16')
+
+    for slot in range(contexts):
+        case.write_set(slot, imm_grid(rng, upper=bool(slot & 1)))
+    for slot in range(contexts):
+        if slot != 4:
+            case.load(slot, slot, 0xFF)
+    case.swap(0)
+    case.load(4, 4, 0xFF)
+    for slot in range(1, contexts):
+        case.random_packet(5, ending=False, text=f'partial sums in slot {slot - 1}')
+        case.swap(slot)
+    case.random_packet(5, ending=False, text=f'partial sums in slot {contexts - 1}')
+    for slot in range(contexts):
+        case.swap(slot, f'resume slot {slot}')
+        case.random_packet(4)
+
+    case.check('2 + 2^-16 in every PE after both resumes',
+               lambda c: all(c.sums_by_pe(swaps)[(row, col)] == [0x40000040]
+                             for swaps in (3, 6)
+                             for row in range(PE_ROWS) for col in range(PE_COLS)))
+    return case
+
+
+def case_swap_in_load():
+    offsets = 12
+    case = Case('swap_in_load', 14, [
+        'A swap out of a slot with partial sums while a load of another slot',
+        'passes the chains. Slot 0 holds partial sums, slot 1 is loaded,',
+        f'0 to {offsets - 1} more beats follow in slot 0, and then a swap to',
+        'slot 2 and straight back to slot 0 writes the partial sums back and',
+        'reads them again. The swap falls on a different word of the load',
+        'for each count of beats.'])
+    rng = case.rng
+    grid = imm_grid(rng)
+    case.write_set(0, grid)
+    case.write_set(1, imm_grid(rng, upper=False))
+    case.write_set(2, imm_grid(rng))
+    case.load(0, 0, 0xFF)
+    case.load(2, 2, 0xFF)
+    case.swap(0)
+    for offset in range(offsets):
+        case.random_packet(3, ending=False, text='partial sums in slot 0')
+        case.load(1, 1, 0xFF)
+        if offset:
+            case.random_packet(offset, ending=False)
+        case.swap(2)
+        case.swap(0)
+        case.random_packet(2, text='end of the reduction in slot 0')
+
+    def direct(c):
+        config = grid[0][5]
+        return c.sums_by_pe()[(0, 5)] == direct_sums(
+            case.operand_log,
+            lambda lanes: (upper(lanes[0]), config.imm, config.negate))[0]
+    case.check('PE (0,5) against a direct reduction', direct)
+    case.check(f'{offsets} sums in every PE',
+               lambda c: len(c.sums_by_pe()) == 32
+               and all(len(v) == offsets for v in c.sums_by_pe().values()))
+    return case
+
+
+def delay_line_grid(row, col, imm, upper):
+    """Only PE (row, col) computes, with operand A delayed 3 steps and its
+    east output off. The PEs west of it pass the lane on."""
+    grid = empty_grid()
+    grid[row] = ([pe() for _ in range(col)]
+                 + [times_imm(imm, upper=upper, delay=3, out_e=0)]
+                 + [IDLE_PE] * (PE_COLS - col - 1))
+    return grid
+
+
+def case_delay_lines():
+    case = Case('delay_lines', 15, [
+        'Operand A delayed 3 steps, in one PE at a time: every PE in turn is',
+        'the only one that computes, with B the immediate, and one beat with',
+        'last enters a drained array. While the product waits, its word in',
+        'the delay line is all that the array holds. In the first pass the',
+        'source waits for each sum. In the second, the swap to the next PE\'s',
+        'set follows the beat at once, after a pause that lets its load end.'])
+    rng = case.rng
+    every_pe = [(row, col) for row in range(PE_ROWS) for col in range(PE_COLS)]
+    immediates = distinct_immediates(rng, 2 * len(every_pe))
+
+    for index, (row, col) in enumerate(every_pe):
+        library_set = index % 2
+        case.write_set(library_set, delay_line_grid(row, col, immediates[index], bool(index & 1)),
+                       f'library write, set {library_set}: PE ({row},{col})')
+        case.load(library_set, library_set, 0xFF)
+        case.swap(library_set)
+        case.random_packet(1)
+        case.drain()
+
+    def stage(index):
+        row, col = every_pe[index]
+        library_set = 2 + index % 2
+        grid = delay_line_grid(row, col, immediates[32 + index], bool(index & 1))
+        case.write_set(library_set, grid, f'library write, set {library_set}: PE ({row},{col})')
+        case.load(library_set, library_set, 0xFF)
+
+    stage(0)
+    case.swap(2)
+    for index in range(len(every_pe)):
+        if index + 1 < len(every_pe):
+            stage(index + 1)
+            case.gap(60)
+        case.random_packet(1)
+        if index + 1 < len(every_pe):
+            case.swap(2 + (index + 1) % 2)
+
+    order = every_pe + every_pe
+    case.check('one sum from every PE in each pass, in order',
+               lambda c: [(row, col) for _, row, col, _ in c.sums] == order)
+    return case
+
+
+def case_north_sum():
+    case = Case('north_sum', 16, [
+        'Sums sent north in slot 0: every PE of row 2 reduces its lane and',
+        'sends each sum north, and the PE above it multiplies the upper half',
+        'of that word by 1.0, one product a reduction.'])
+    rng = case.rng
+    immediates = distinct_immediates(rng, PE_COLS)
+    grid = empty_grid()
+    grid[2] = [times_imm(immediates[col], upper=bool(col & 1), out_n=SRC_SUM)
+               for col in range(PE_COLS)]
+    grid[1] = [PeConfig(opa_port=SOUTH, opa_upper=True, opb_imm=True, imm=BF16_ONE,
+                        fma_en=True, result_en=True, last_mode=LAST_A)
+               for _ in range(PE_COLS)]
+    case.write_set(18, grid)
+    case.load(18, 0, 0xFF)
+    case.swap(0)
+    for _ in range(6):
+        case.random_packet(case.rng.randint(8, 12))
+
+    def row_one_scales(c):
+        table = c.sums_by_pe()
+        return all(table[(1, col)] == [value & 0xFFFF0000 for value in table[(2, col)]]
+                   for col in range(PE_COLS))
+    case.check('row 1 repeats the upper half of every row-2 sum', row_one_scales)
+    case.check('only rows 1 and 2 make sums',
+               lambda c: {row for row, _ in pes_with_sums(c)} == {1, 2})
+    return case
+
+
+def case_pair_tile():
+    case = Case('pair_tile', 17, [
+        'A pairing error in tile 7 alone: PE (2,6) takes operand A from the',
+        'west and operand B from the west one step later, and one beat is',
+        'played. The PEs west of it pass the lane on.'], flags={'pair_error': 1})
+    grid = empty_grid()
+    grid[2][:6] = [pe() for _ in range(6)]
+    grid[2][6] = pe(out_e=0, opa_port=WEST, opa_upper=True, opb_port=WEST,
+                    opb_upper=False, opb_delay=1, fma_en=True, result_en=True)
+    case.write_set(19, grid)
+    case.load(19, 5, 0xFF)
+    case.swap(5)
+    case.random_packet(1)
+    case.check('no product and no sum', lambda c: c.products == 0 and not c.sums)
+    return case
+
+
+def case_bist_load():
+    case = Case('bist_load', 18, [
+        'Memory tests beside loads. A load command taken right after',
+        'mbist_start runs before the test and reads the set as it stood. A',
+        'load after the test reads the cleared library, which loads as idle',
+        'PEs. A test started while a load runs waits for that load.'])
+    rng = case.rng
+    first = imm_grid(rng)
+    second = imm_grid(rng, upper=False)
+    case.write_set(3, first)
+    case.memory_test()
+    case.load(3, 1, 0xFF, 'load set 3 into slot 1, taken before the test starts')
+    case.swap(1)
+    case.random_packet(8)
+    case.random_packet(9)
+
+    case.memory_test()
+    case.gap(3)
+    case.load(3, 2, 0xFF, 'load set 3 into slot 2, after the test: idle PEs')
+    case.swap(2)
+    case.random_packet(8)
+
+    case.write_set(8, second)
+    case.load(8, 3, 0xFF)
+    case.memory_test('memory test start while set 8 loads')
+    case.swap(3)
+    case.random_packet(10)
+
+    case.check('three memory tests', lambda c: c.memory_tests == 3)
+    case.check('sums after the first and third swaps only',
+               lambda c: len(c.sums_by_pe(1)) == 32 and not c.sums_by_pe(2)
+               and len(c.sums_by_pe(3)) == 32)
+    return case
+
+
 CASES = (case_full_load, case_half_idle, case_idle, case_context,
          case_mask_col0, case_lone_beat, case_order, case_errors, case_base,
-         case_random_a, case_random_b, case_backlog, case_specials, case_turns)
+         case_random_a, case_random_b, case_backlog, case_specials, case_turns,
+         case_fma_corners, case_resume, case_swap_in_load, case_delay_lines,
+         case_north_sum, case_pair_tile, case_bist_load)
 
 
 # Command line
 
+def all_cases():
+    from model.gen_reach import CASES as REACH_CASES
+    return CASES + REACH_CASES
+
+
 def generate(out_dir, names=None):
     contexts = read_num_contexts()
     written = []
-    for make in CASES:
+    for make in all_cases():
         case = make()
         if names and case.name not in names:
             continue
@@ -1132,13 +1406,16 @@ def check(names=None):
                 diff = list(difflib.unified_diff(committed, fresh, lineterm=''))[:20]
                 report(not diff, '\n  '.join([f'differs: {committed_path}'] + diff))
 
-            # The stimulus file alone must give the expected file again
+            # The stimulus file alone must give the expected file again, with
+            # the T lines of every class that its K lines declare
             stim_path = CASES_DIR / name / 'stim.txt'
             expect_path = CASES_DIR / name / 'expect.txt'
             if stim_path.exists() and expect_path.exists():
-                replayed = expect_lines(run_events(read_stim(stim_path), contexts))
+                events = read_stim(stim_path)
                 expected = [line for line in expect_path.read_text().splitlines()
                             if not line.startswith('#')]
+                replayed = reach_lines(events, contexts, declared_pairs(expected),
+                                       expect_lines(run_events(events, contexts)))
                 report(replayed == expected,
                        f'replay of {stim_path} differs from {expect_path}')
 

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Play every testbench run that design.json (or the file given) lists, in the simulator.
 
-Each --define NAME compiles the bench with that macro."""
+Each --define NAME compiles the bench with that macro, and --out DIR puts the
+logs under DIR instead of build/test/bench."""
 
 import json
 import subprocess
@@ -14,20 +15,25 @@ ROOT = Path(__file__).resolve().parent.parent
 def main():
     arguments = sys.argv[1:]
     macros = []
+    logs = ROOT / "build" / "test" / "bench"
     while "--define" in arguments:
         at = arguments.index("--define")
         macros.append(arguments[at + 1])
         del arguments[at:at + 2]
+    if "--out" in arguments:
+        at = arguments.index("--out")
+        logs = Path(arguments[at + 1]).resolve()
+        del arguments[at:at + 2]
     path = Path(arguments[0]) if arguments else ROOT / "design.json"
     design = json.loads(path.read_text())
     bench = design["bench"]
-    out = ROOT / "build" / "test" / "bench" / "_".join([path.stem, *macros])
+    out = logs / "_".join([path.stem, *macros])
     out.mkdir(parents=True, exist_ok=True)
     passed = failed = 0
 
     for plusargs in bench["plusargs"]:
         name = plusargs.replace("+", "").replace(" ", ",")
-        log = out / f"{name}.log"
+        log = out / (name.replace("/", "_") + ".log")
         defines = [f"+define+{name}" for name in bench.get("defines", []) + macros]
         command = [str(ROOT / "tools" / "sim.sh"), "--top", bench["top"], "--log", str(log),
                    *defines, "-f", "tb/bench.f", *plusargs.split()]

@@ -1,8 +1,10 @@
 # Unit tests, the case files and every testbench run: the project's test command
 
-.PHONY: test test-model test-cases test-fma test-fma-long test-tile test-tile-bad test-bench test-bench-bad
+.PHONY: test test-model test-cases test-fma test-fma-long test-tile test-tile-bad test-bench test-bench-bad \
+  test-bench-lines test-reach-bad
 
-test: test-model test-cases test-fma test-tile test-tile-bad test-bench test-bench-bad
+test: test-model test-cases test-fma test-tile test-tile-bad test-bench test-bench-bad test-bench-lines \
+  test-reach-bad
 
 test-model:
 	python3 -m unittest discover -s model -t .
@@ -35,3 +37,24 @@ test-bench-bad:
 	mkdir -p build/test
 	! python3 tests/run_bench.py tests/cases/checks/bench/design.json > build/test/bench_bad.log 2>&1
 	grep -q '^FAIL test=no_such_run' build/test/bench_bad.log
+
+# Faults in the bench's own lines (T, K and M) and in what they check: every
+# run of the fault set must fail
+test-bench-lines:
+	mkdir -p build/test
+	! python3 tests/run_bench.py tests/cases/checks/bench_lines/design.json --out build/test/bench_lines \
+	  > build/test/bench_lines.log 2>&1
+	grep -q '^bench: 0 passed, 6 failed' build/test/bench_lines.log
+	cat build/test/bench_lines/design/*.log | grep -c \
+	  -e 'is not a declared class: K 2 6 Cancel_Zero' -e 'is not a memory test start: M 1' \
+	  -e 'declared class never credited: PE and class 2 6 cancel_zero' -e 'credits no sum: T 2 6 cancel_zero' \
+	  -e 'empty case name in +play=pair_tile,,pair_tile' -e '+test=cases needs +play=' | grep -qx 6
+
+# A declared class that no sum credits must fail the case
+test-reach-bad:
+	python3 -m model.gen_reach --check
+	mkdir -p build/test
+	! tools/sim.sh --top cgra_tb --log build/test/reach_bad.log -f tb/bench.f \
+	  +test=case +case=reach_uncredited +cases=tests/cases/checks/reach
+	grep -q '^REACH reach_uncredited 2 5 nan 0$$' build/test/reach_bad.log
+	grep -q '^BENCH FAIL' build/test/reach_bad.log
