@@ -9,8 +9,9 @@ a reading of the first signed-off layouts as a hand-off added cases 19
 to 23, and a reading of the requirements, the plan and the run records
 before the cluster's clocking was redrawn for release 1.1 added cases 24
 to 31, whose measured figures are those of C22 and T13, signed off in the
-release run of commit ``3250c5f``. Each
-row below gives the failing case, its severity, the fix now in the plan and
+release run of commit ``3250c5f``. Cases 32 to 41 are the holes in the
+tests that sign-off's further mutant and DRC draws of release 1.1 showed,
+each with the tests that release 1.2 added for it. Each row below gives the failing case, its severity, the fix now in the plan and
 the Interface document, and the test or run that covers it. Test names are
 bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
 
@@ -259,3 +260,90 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
        leaf level, which cuts the tile's NoC latency at FF from 70 to 43 ps
        and with it the hold that the top pads on every NoC input.
      - Flat timing at SS on ``noc_in``; the hold-class script's NoC class
+   * - 32
+     - The FMA's corner cases (an exact cancellation, a subtraction that
+       rounds back up into the larger exponent, a product just below
+       2^-126, a product of zero after a swap) were met in one PE only, so
+       mutants in other PEs survived (tile 102 numbers 16, 20 and 21,
+       cluster 101 number 26, cluster 102 number 1).
+     - medium
+     - Tests added. ``fma_corners`` plays them in every PE, and
+       ``reach_fma`` takes every PE through eighteen arithmetic classes.
+       The FMA unit bench adds a random run of 1,146,063 operations
+       against the model.
+     - ``random`` and ``cases`` runs; ``make test-fma-long``
+   * - 33
+     - No case resumed a partial sum after a swap out and back, so shadow
+       bits stuck at 0 or 1 survived (tile 101 number 25, cluster 102
+       number 30).
+     - medium
+     - Tests added. ``resume`` and ``reach_resume`` carry partial sums across
+       one and two swaps in every PE and slot, with every shadow bit at 0
+       and at 1.
+     - ``context`` and ``cases`` runs
+   * - 34
+     - A swap that fires while a load's words pass the PE was never played
+       with partial sums in the old slot (tile 101 number 14).
+     - medium
+     - Test added. ``swap_in_load`` swaps at 12 offsets into a load.
+     - ``context`` run
+   * - 35
+     - A pairing error was raised in one tile only, so a tile that drops
+       its error survived (cluster 101 number 11).
+     - low
+     - Test added. ``pair_tile`` raises the error in PE (2,6) alone, so only
+       tile 7 can report it.
+     - ``errors`` run
+   * - 36
+     - An operand in a delay line was never the only valid word in a tile
+       that the gating could close, so a drained flag that leaves out the
+       delay line survived (cluster 102 number 6).
+     - medium
+     - Test added. ``delay_lines`` delays operand A by 3 steps in each PE in
+       turn, with the source waiting for the sum and with a swap right
+       behind the beat.
+     - ``context`` run
+   * - 37
+     - Sums were sent to a neighbour in few directions and PEs, so a wrong
+       output code survived (cluster 102 number 28).
+     - medium
+     - Tests added. ``north_sum`` sends row 2's sums north, and
+       ``reach_send`` has every PE send its sum in each direction that has a
+       neighbour.
+     - ``random`` and ``cases`` runs
+   * - 38
+     - The Interface document banned a memory test start beside a load but
+       gave no outcome, and no case could start the test, so a test that
+       starts beside a waiting load command survived (cluster 102 number
+       101).
+     - medium
+     - The Interface document now lets the load go first and gives the
+       outcome of each order. Case files start the test with ``M`` lines,
+       and ``bist_load`` starts three tests beside loads.
+     - ``bist`` run
+   * - 39
+     - Nothing measured which PEs a case reached, so a feature tested in one
+       PE looked tested everywhere.
+     - medium
+     - Expected files declare the classes that each PE must reach (``K``)
+       and credit them on the sums that show them (``T``), both from the
+       model. The bench prints a count for each PE and class and fails a
+       declared class that no sum credits.
+     - ``cases`` run; ``make test-reach-bad`` and ``test-bench-lines``
+   * - 40
+     - Nine survivors show only at the tile's pins under sequences that the
+       cluster never gives, and no document said what the tile does with
+       them.
+     - low
+     - The Interface document's section on the tile's pins defines the tile
+       under each sequence or leaves it undefined with the reason. The tile
+       unit bench covers the defined ones and catches four of the nine
+       (tile 101 numbers 102 and 109, tile 102 numbers 3 and 98).
+     - ``make test-tile``
+   * - 41
+     - Sign-off's DRC draws only a sample of each die's windows, and the
+       count of windows drawn together could misplace clips.
+     - low
+     - The window count places each clip exactly or fails, and further
+       draws run at both levels (run record on the DRC draws).
+     - ``make drc-windows-faults``; the run record on the DRC draws

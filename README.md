@@ -59,10 +59,12 @@ cluster's ports, mostly FMA rounding corners and reductions resumed across
 a swap. Eleven of these were shown with one-off cases that the locked
 testbench does not hold yet, and their tests follow in a later release
 ([runs/mutant_draws.rst](runs/mutant_draws.rst)). The SRAM figures rest on
-the kit's typical-only view. Sign-off's `rtl` check on the tile rests on
-random cycles for 18 of its 12,559 compare points; the project's own proof
-of the final tile netlist against the RTL (`make check-equiv-final`)
-leaves none open. The north half of the tile trees lies up to 7 ps behind
+the kit's typical-only view. Sign-off's `rtl` check on the tile leaves
+part of its 12,559 compare points to 20,000 random cycles, and how many
+follows the speed of the host: 17 in the three whole runs of 1.0, 18 in the release run
+of 1.1, and 79 in a clean-clone release run of commit `69e4bb1` on a
+slower host. The project's own proof of the final tile netlist against the
+RTL (`make check-equiv-final`) leaves none open. The north half of the tile trees lies up to 7 ps behind
 the south half at SS, because its wires hop between M6 and M7 at the
 supply straps of the north margin, and the amount varies from run to run
 with the routing around it. The worst hold is +6.6 ps in the tile and the
