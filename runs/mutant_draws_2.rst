@@ -83,6 +83,37 @@ The survivors of the default seed and of seeds 101 and 102 are all
 survivors of release 1.1's draws, with the verdicts that the Testbench
 document gives: none is visible at the cluster's ports.
 
+Cluster 102 number 6 in the waves
+---------------------------------
+
+Release 1.1 found that this mutant (PE (2,3)'s operand A busy left out of
+the PE's drained flag) loses the sum with A delayed 3 steps but passes with
+a delay of 2, one cycle late. We applied the mutation by hand to PE (2,3)
+in a copy of the RTL and traced both cases in Verilator, with B the
+immediate and PE (2,3) forwarding east. Cycles are the bench's counter.
+
+In both, the beat's word is in PE (2,3)'s switch register in cycle 69, so
+that tile is busy, and in cycle 70 it sits in the delay line, which the
+mutant hides: ``pe_drained`` is all ones and only the switch register's
+history keeps the tile enabled. With a delay of 3 the product issues in
+cycle 71, while ``ctl_drained`` (one pin register behind the PEs) has just
+gone high from cycle 70. In cycle 72 the FMA is busy, but the sequencer
+sees every tile drained, closes the tile's gate, and the gated
+``ctl_drained`` never samples the busy FMA again, so the sum never
+arrives. With a delay of 2 the product issues one edge earlier (cycle 70),
+the FMA is busy from cycle 71, and edge 72 is still enabled by the chain
+that the switch register started, so ``ctl_drained`` falls and only edge
+73 is lost: the case took 133 cycles against 132 on the RTL.
+
+The Interface document's section on the tile's pins defines
+``ctl_drained`` as no valid word in any PE's delay lines, FMA stages,
+switch outputs, pending or result register, and its Clock gating section
+keeps a tile's gate open while the array is not drained, so both behaviours
+are faults. ``delay_lines`` plays a 3-step delay with the east output off in
+every PE in turn, once with the source waiting for the sum and once with a
+swap right behind the beat. With the east output off, the mutant also fails
+a delay of 2.
+
 Held-out draws
 --------------
 
