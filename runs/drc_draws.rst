@@ -33,3 +33,73 @@ and the further ones. In a few cluster draws one to four clips could not be
 placed that way or fell on a window already placed, so the cluster's
 figure may be a few windows low. The windows that no draw reached were not
 checked; sign-off's sampling leaves them to the draws.
+
+Release 1.2
+-----------
+
+Release 1.2 asked for every 10 um window of both dies to be drawn at least
+once, on the same layouts T13 and C22. The draws of 1.1 were not kept, so
+the count starts again from the draws of 1.2: the default draw of the
+``--record`` run and further seeds, run with ``--only drc`` side by side at
+two threads each, every run with its own ``--out``, from 23:42 to 03:15
+UTC beside the bench work, the mutant draws and the whole sign-off runs::
+
+   signoff run signoff/cgra_tile.toml --only drc --seed 205 -j 2 --out ...
+   signoff run signoff/cgra_cluster.toml --only drc --seed 209 -j 2 --out ...
+
+``scripts/targets/drc_windows.py`` now places each clip exactly. On the
+routing layers (M2 and V1 up) a clip holds only shapes that touch its
+window grown by about 0.6 um, so the script takes the one window of the
+die's grid whose box, grown by at most 1 um, every such shape touches. It
+fails on a clip that fits several windows or none, on a window drawn twice
+in one run, and with ``--all`` on a window never drawn. ``make
+drc-windows-faults`` shows it failing on a clip with one wire on a window
+corner, which fits four windows, and on an empty clip. Every clip of every
+draw below was placed on one window.
+
+======== ======================= ===== ========== ================== ===============
+Level    Seeds                   Draws Time each  Stock markers      Windows drawn
+======== ======================= ===== ========== ================== ===============
+Tile     default, 205 to 213     10    11 to 14   16,664 to 18,232   64 of 64
+                                       min
+Cluster  default, 209 to 222,    22    32 to 39   264,142 to         680 of 760
+         241, 242, 244, 246,           min        276,256            (89.5%)
+         253 to 255
+======== ======================= ===== ========== ================== ===============
+
+Every draw passed, with no marker outside the rules that stock blocks break
+too, so no layout change was needed. The tile had every window drawn after
+the six draws 205 to 210.
+
+The cluster did not reach every window. Each draw takes 152 windows, but
+the windows along the die's edges come in every draw, and only about 70 of
+the roughly 600 inner ones are chosen afresh, so the new windows per draw
+fell from 69 at the second draw to between 4 and 11 in the last six. With
+a chance of about 70 in 600 for each inner window in each draw, the 80
+windows left would need some 40 more draws to expect none left, about 23
+hours of draws at two threads each, or six hours on four lanes. The map
+shows the windows drawn (``#``) and never drawn (``.``), north at the top,
+west at the left::
+
+   .#######################################
+   ####.#################.#################
+   #####.####.###########.###.#######..####
+   #########.#############.####.##..#######
+   ######.##.#######.######.#####.####.#.##
+   ###############.############.###########
+   #####.###################.#########.####
+   ######.##..########.#.####.###..########
+   #####.###.#.###.########..##.###########
+   ##############.########.##.#############
+   #####################.##################
+   ####.#####.#########.###########.#######
+   #########.##.#.##############..#.####.##
+   #####.#########.############.####..#####
+   #######.#######..#####.#######.#.#######
+   ######.#####.#.####.####################
+   ######.####.#######.#.######.###########
+   #############.###.########.#####.#######
+   ########################################
+
+The 80 windows never drawn were not checked. The miss is listed in
+``signoff/pending`` under a key of the project's own.
