@@ -6,9 +6,13 @@ hardened tiles and two library SRAMs inside. The chip provides two clocks,
 two resets, the scan and test pins, a bump array for the supply and the
 NoC bus above and below the macro. ``make handoff`` builds everything the
 chip receives from the build of a release run (see Hand-off views below).
-Release 1.1 is the layouts T13 (tile) and C22 (cluster), signed off with
-``--release`` at both levels in the release run of commit ``3250c5f``
-(``runs/release_4.rst``), from whose build the hand-off was made. Release
+Release 1.2 is the layouts of release 1.1, T13 (tile) and C22 (cluster),
+signed off with ``--release`` at both levels in the release run of commit
+``5a26649`` (``runs/release_5.rst``), from whose build the hand-off was
+made. It adds tests and the rules of the tile's own pins (Interface
+document, Tile pins) and changes nothing at the macro's edge. Release 1.1
+was signed off in the release run of commit ``3250c5f``
+(``runs/release_4.rst``). Release
 1.0 (T9 and C14, commit ``ab0addc``) differs at the macro's edge only in
 the place of ``noc_clk``, which moved from the north edge to the west
 edge.
@@ -101,8 +105,12 @@ have 4 ns of budget at each end.
 Memory BIST
 -----------
 
-Raise ``mbist_start`` while the library is idle (no library write packet in
-progress and no load running). The test runs March C- on both SRAMs and
+Raise ``mbist_start`` while no library write packet is in progress, and
+start none in the two cycles after it. A load that is running, or whose
+command is taken in those two cycles, finishes first with the library as it
+stood, and the test then starts (Interface document, Memory BIST). Releases
+1.0 and 1.1 also asked for no load running. The design is unchanged and
+behaved this way before, and release 1.2 writes the rule down and tests it. The test runs March C- on both SRAMs and
 raises ``mbist_done`` within 6,000 cycles (2,565 cycles on the netlist), with
 ``mbist_fail[1:0]`` naming the SRAM that miscompared. The test leaves every
 library word zero, so each context set must be written again afterwards.

@@ -221,8 +221,8 @@ come out level with the top's, on the mean of SS and FF, because the tile
 tree and the top's tree are both made of low-Vt buffers and scale alike.
 On the routed cluster, shared buffers ahead of one root or the other bring
 the two within 10 ps. No buffer is added to a single branch. The figures
-below are those of layouts C22 and T13, which the release run of release
-1.1 (commit ``3250c5f``) signed off.
+below are those of layouts C22 and T13, which the release runs of release
+1.1 (commit ``3250c5f``) and release 1.2 (commit ``5a26649``) signed off.
 
 =============================== =========== =================================
 Budget                          Value       Share

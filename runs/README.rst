@@ -67,6 +67,9 @@ C22   cluster  eco, GDS     +73.3 / +45.6             0              +12.6 / +11
 .. _hold_classes: hold_classes.rst
 .. _cluster_matched_tree: cluster_matched_tree.rst
 .. _release_4: release_4.rst
+.. _release_5: release_5.rst
+.. _drc_draws: drc_draws.rst
+.. _mutant_draws_2: mutant_draws_2.rst
 
 T5 and C5 are the first runs with the tile's M6 straps centred (see the
 tile's sign-off record). Overflow is 0 where global routing ends with free
@@ -96,6 +99,11 @@ trees) failed the flat ``noc_in`` setup by 1.6 ps and C21 (the trees one
 row further out) widened the pin spread; neither went further. T15 asked
 for a tighter tree in T13 and got the same layout. T13 and C22 are the
 layouts of release 1.1 (`release_4`_).
+
+Release 1.2 keeps T13 and C22 and adds tests. Its records are
+`mutant_draws_2`_ (sign-off's mutant item on the new bench, seeds default
+and 101 to 104), `drc_draws`_ (further DRC draws of both levels, section
+for release 1.2) and `release_5`_ (the release run).
 
 T6 and C9 were signed off by ``make signoff`` from a clean checkout
 (`release_1`_); earlier whole runs of the cluster are in

@@ -12,67 +12,80 @@ crosses the cluster with one register in every tile.
 
 ## Status
 
-Release 1.1. Both levels are signed off on the layouts T13 (tile) and C22
-(cluster), built from the frozen RTL (commit `03e00b1`). Release 1.1
-recovers area and power from 1.0 by a new clocking of the cluster: the
-tile trees of both clocks are built by hand with the same cells and wire
-lengths on every branch, the tile gates stand at their leaves in the
-margins, and the NoC clock enters on the west edge beside its tree's root
-([runs/cluster_matched_tree.rst](runs/cluster_matched_tree.rst)). The
-hold buffers of the whole cluster fell from 16,371 to 10,733, the flat
-core skew at SS from 91.5 to 53.7 ps and the full-load standard-cell power
-from 42.68 to 40.27 mW.
+Release 1.2. Both levels are signed off on the layouts of release 1.1, T13
+(tile) and C22 (cluster), built from the frozen RTL (commit `03e00b1`).
+Release 1.2 changes no layout. It strengthens the verification: the
+testbench now catches every mutant of sign-off's draws with seeds 101 and
+102 that the cluster's ports can see, and each of the 32 PEs meets every arithmetic
+corner class, a resume across one and two swaps and every direction in
+which it can send a sum, counted by the bench ([tb/README.rst](tb/README.rst)).
+The FMA unit bench adds a random run of 1,146,063 operations against the
+model, a tile unit bench covers the sequences that only the tile's pins
+can see, and the Interface document now defines a memory test started
+beside a load and the tile's own pins. No new test failed on the RTL, so
+no functional ECO was made.
 
-The `--record` run on these layouts gave SIGNOFF PASS at both levels (27
-and 29 items) with every own check passing, and wrote
-[runs/signoff.csv](runs/signoff.csv). The release run was one
-uninterrupted `make signoff SIGNOFF_ARGS=--release` in a clean clone of
-commit `3250c5f` beside the project: it rebuilt both levels from the RTL
-to GDS with the same final DEF and gave SIGNOFF PASS with `--release` on
-the tile (28 items) and the cluster (30 items), `lock` and `record`
-included, and every own check passed. `make handoff` and the test of the
-hand-off's standalone SDCs (every port path within 0.001 ps of the
-project's timing) followed in the same clone. The record is
-[runs/release_4.rst](runs/release_4.rst). Release 1.0 (T9 and C14) stays
-buildable from commit `ab0addc` ([runs/release_3.rst](runs/release_3.rst)).
-The tile is 75.33 um square (5,675 um2) and the cluster 393.93 by 187.11 um
-(73,708 um2), inside the die-area goals.
+Sign-off's mutant item passes at both levels with the default seed and
+with seeds 101 to 104, where 1.1's bench failed three of four further
+draws; 103 and 104 were run once on the final bench, as draws it was never
+tuned on ([runs/mutant_draws_2.rst](runs/mutant_draws_2.rst)). Further DRC
+draws reached every window of the tile and 680 of the
+cluster's 760 windows, with no marker outside the stock classes
+([runs/drc_draws.rst](runs/drc_draws.rst)).
+
+The `--record` run at commit `64635c9` gave SIGNOFF PASS at both levels
+(27 and 29 items), with the same figures in
+[runs/signoff.csv](runs/signoff.csv) as release 1.1, and every own check
+passed. The release run was one uninterrupted `make signoff
+SIGNOFF_ARGS=--release` in a clean clone of commit `5a26649` beside the
+project: it rebuilt both levels from the RTL to GDS with the same final DEF
+and gave SIGNOFF PASS with `--release` on the tile (28 items) and the
+cluster (30 items), `lock` and `record` included, and every own check
+passed, the FMA's random run among them (65 min). `make handoff` (55
+files) and the test of the hand-off's standalone SDCs (every port path
+within 0.001 ps of the project's timing) followed in the same clone. The
+record is
+[runs/release_5.rst](runs/release_5.rst). Release 1.1's release run is
+[runs/release_4.rst](runs/release_4.rst), and release 1.0 (T9 and C14)
+stays buildable from commit `ab0addc`. The tile is 75.33 um square (5,675
+um2) and the cluster 393.93 by 187.11 um (73,708 um2), inside the
+die-area goals.
 
 [signoff/pending](signoff/pending) holds no item of sign-off's. It lists
-three targets of release 1.1 that the project's own scripts measure and
-that were missed: the cluster's hold buffers (10,733 against 9,000), a
-tile's hold buffers on neighbour inputs (696 against 400) and the
-neighbouring tile pins at FF (22.2 ps against 20 ps). The specification's
-port budgets let a tile input change at the tile's mean clock at the
-earliest, so each tile pads its inputs for its own clock spread, and tiles
-in one column share only the root of the tree, which leaves 17 ps of
-on-chip variation between their pins.
+four targets that the project's own scripts measure and that were missed.
+Three are release 1.1's: the cluster's hold buffers (10,733 against
+9,000), a tile's hold buffers on neighbour inputs (696 against 400) and
+the neighbouring tile pins at FF (22.2 ps against 20 ps). The
+specification's port budgets let a tile input change at the tile's mean
+clock at the earliest, so each tile pads its inputs for its own clock
+spread, and tiles in one column share only the root of the tree, which
+leaves 17 ps of on-chip variation between their pins. The fourth is
+release 1.2's DRC coverage of the cluster (680 of 760 windows):
+each of sign-off's draws takes the windows along the die's edges and about
+70 of the 600 inner ones at random, and a draw of the cluster took about
+half an hour at two threads, so the inner windows that no draw reached
+were not checked.
 
-Known weaknesses: eight mutants of sign-off's own draw survive (six in the
-tile, two in the cluster). One is proved equivalent, one (a NoC payload
-bit) is caught only by the tile-pin check of `make test`, and six are
-argued unreachable at the ports in [tb/README.rst](tb/README.rst). Two
-further draws at each level (seeds 101 and 102) fall under sign-off's bar
-in three of four cases: tile 102 and cluster 101 catch 24 of 30 and
-cluster 102 catches 23. Of their 35 survivors, twelve are visible at the
-cluster's ports, mostly FMA rounding corners and reductions resumed across
-a swap. Eleven of these were shown with one-off cases that the locked
-testbench does not hold yet, and their tests follow in a later release
-([runs/mutant_draws.rst](runs/mutant_draws.rst)). The SRAM figures rest on
-the kit's typical-only view. Sign-off's `rtl` check on the tile leaves
-part of its 12,559 compare points to 20,000 random cycles, and how many
-follows the speed of the host: 17 in the three whole runs of 1.0, 18 in the release run
-of 1.1, and 79 in a clean-clone release run of commit `69e4bb1` on a
-slower host. The project's own proof of the final tile netlist against the
-RTL (`make check-equiv-final`) leaves none open. The north half of the tile trees lies up to 7 ps behind
-the south half at SS, because its wires hop between M6 and M7 at the
-supply straps of the north margin, and the amount varies from run to run
-with the routing around it. The worst hold is +6.6 ps in the tile and the
-NoC inputs still carry 1,853 hold buffers at the top, because sign-off
-reads their earliest arrival at the tile pins
-([runs/cluster_noc_budgets.rst](runs/cluster_noc_budgets.rst)). Sign-off's
-`drc` samples windows of each die, and four further draws at each level
-were run for this release ([runs/drc_draws.rst](runs/drc_draws.rst)).
+Known weaknesses. The mutants that survive the final bench are listed with
+their verdicts in [tb/README.rst](tb/README.rst): none of seeds 101 and 102
+is visible at the cluster's ports, and of the 20 survivors of the held-out
+seeds 103 and 104, four are visible at the ports (shown with one-off cases)
+and have no test yet, so as not to tune the bench on those draws. Nine tile mutants show only at the tile's pins; the
+tile unit bench catches four, and the other five act only where the
+Interface document leaves the tile undefined. Survivors marked "No" are
+argued, not proved. The SRAM figures rest on the kit's typical-only view.
+Sign-off's `rtl` check on the tile leaves part of its 12,559 compare
+points to 20,000 random cycles, and how many follows the speed of the
+host: 17 in the three whole runs of 1.0, 18 in the release run of 1.1 and
+in both runs of 1.2, and 79 in a clean-clone release run of commit
+`69e4bb1` on a slower host. The project's own proof of the final tile
+netlist against the RTL (`make check-equiv-final`) leaves none open. The
+north half of the tile trees lies up to 7 ps behind the south half at SS,
+because its wires hop between M6 and M7 at the supply straps of the north
+margin. The worst hold is +6.6 ps in the tile, and the NoC inputs still
+carry 1,853 hold buffers at the top
+([runs/cluster_noc_budgets.rst](runs/cluster_noc_budgets.rst)). The
+cluster's DRC is still a sample, as above.
 
 Records of every run are in [runs/](runs/README.rst).
 
@@ -120,6 +133,26 @@ Release 1.1's own targets, measured by `make check-hold-classes`,
 | Worst hold, tile / top / flat, FF | +6.9 / +6.3 / +9.7 ps | >= +5 ps, no extra uncertainty | +6.6 / +11.1 / +11.3 ps |
 | `noc_in` setup, flat SS | +14.7 ps | >= +14.7 ps | +28.9 ps |
 
+Release 1.2's targets, from sign-off's mutant, coverage and DRC items run
+on their own and the project's own scripts:
+
+| Figure | 1.1 | 1.2 target | 1.2 |
+|---|---|---|---|
+| Mutants caught, default seed, tile / cluster (all, control) | 26, 18 / 29, 19 | >= 26 of 30 and 14 of 20 at each level | 26, 18 / 29, 19 |
+| Mutants caught, seeds 101 and 102 | three of four draws under the bar | every draw at the bar | tile 28, 15 and 27, 18; cluster 26, 19 and 27, 17 |
+| Mutants caught, seeds 103 and 104, run once on the final bench | not run | every draw at the bar | tile 27, 18 and 26, 17; cluster 27, 19 and 29, 17 |
+| Port-visible survivors of seeds 101 and 102 caught | 0 of 12 | 12 of 12 | 12 of 12 |
+| PEs reaching every FMA corner class and a resume across one and two swaps | not measured | 32 of 32 | 32 of 32 (bench run `cases`) |
+| Random FMA operations against the model | none completed | >= 1,000,000, no mismatch | 1,146,063, no mismatch |
+| Cluster DRC windows drawn at least once | 492 of 760 | 760 of 760 | 680 (missed) |
+| Tile DRC windows drawn at least once | 61 of 64 | 64 of 64 | 64 of 64 |
+| Sign-off coverage, lines / branches, tile and cluster | passes | passes, recorded | 99.30% / 99.32% and 99.38% / 99.05%, unchanged |
+| Every 1.0 and 1.1 target | met, three 1.1 misses listed | unchanged | unchanged, the three misses still listed |
+
+The 1.1 DRC figures counted clips by the centres of their layers, which
+could misplace a few; the 1.2 figures place every clip exactly
+(`scripts/targets/drc_windows.py`) and count only the draws of 1.2.
+
 The neighbouring-pin figure is judged with the shared part of the tree
 credited, as a hold check between the two tiles sees it; the figure as
 1.0 gave it, without that credit, is 26.3 ps.
@@ -136,8 +169,12 @@ The test command, which CI runs on every landing:
 make test
 ```
 
-It runs the model's unit tests, regenerates and compares the test cases, and
-plays every testbench run in the simulator. `.ci/run` adds the sign-off
+It runs the model's unit tests, regenerates and compares the test cases,
+runs the FMA and tile unit benches in Verilator, plays every testbench run in
+the simulator, and shows the bench and its new lines failing on their fault
+cases. The FMA's random run of a million operations (`make test-fma-long`,
+about 20 s) runs among the project's own checks in `make signoff`, as does
+the fault case of the DRC window count. `.ci/run` adds the sign-off
 command's function checks at both levels, the tile's flow to placement with its
 equivalence check, the early sign-off of both levels and the floorplan and scan
 checks.
