@@ -79,3 +79,8 @@ cover the 55 files. ``make check-handoff-sdc`` timed the port paths of
 the twelve standalone SDCs with the hand-off's files alone and found every
 endpoint within 0.001 ps of the project's timing (3,366 in the tile,
 3,067 in the cluster).
+
+Local CI then ran ``.ci/run`` in another clean clone of ``5a26649`` with an
+empty home folder and ``CI=true``, on the same host with nothing else
+running: 14 of 14 steps passed in 827 s, against 815 s for the CI run of
+release 1.1's last landing.

@@ -177,7 +177,11 @@ about 20 s) runs among the project's own checks in `make signoff`, as does
 the fault case of the DRC window count. `.ci/run` adds the sign-off
 command's function checks at both levels, the tile's flow to placement with its
 equivalence check, the early sign-off of both levels and the floorplan and scan
-checks.
+checks. The CI run of release 1.1's last landing took 815 s. With the
+tests of release 1.2, `.ci/run` passed all 14 steps with an empty home
+folder in 827 s on this project's 15-core host (clean clone of `5a26649`,
+`CI=true`), of which `make test` took 52 s and the function checks with
+mutants 382 s at the cluster and 174 s at the tile.
 
 ## Building
 
