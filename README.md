@@ -93,6 +93,8 @@ Records of every run are in [runs/](runs/README.rst).
 
 Figures at SS (0.63 V, 100 C) unless stated, from the `--record` run of
 release 1.1 (layouts T13 and C22, commit `3250c5f`) and its own checks.
+Release 1.2's `--record` run (commit `64635c9`) and release run (commit
+`5a26649`) gave the same figures on the same layouts.
 "Sign-off" is the `signoff` command; "own" is one of the project's scripts
 under `scripts/`.
 
