@@ -41,8 +41,9 @@ Release 1.2 asked for every 10 um window of both dies to be drawn at least
 once, on the same layouts T13 and C22. The draws of 1.1 were not kept, so
 the count starts again from the draws of 1.2: the default draw of the
 ``--record`` run and further seeds, run with ``--only drc`` side by side at
-two threads each, every run with its own ``--out``, from 23:42 to 03:15
-UTC beside the bench work, the mutant draws and the whole sign-off runs::
+two threads each, every run with its own ``--out``, from 23:42 to 04:28
+UTC, beside the bench work, the mutant draws and the whole sign-off runs
+until 03:25 and seven at a time after them::
 
    signoff run signoff/cgra_tile.toml --only drc --seed 205 -j 2 --out ...
    signoff run signoff/cgra_cluster.toml --only drc --seed 209 -j 2 --out ...
@@ -62,9 +63,9 @@ Level    Seeds                   Draws Time each  Stock markers      Windows dra
 ======== ======================= ===== ========== ================== ===============
 Tile     default, 205 to 213     10    11 to 14   16,664 to 18,232   64 of 64
                                        min
-Cluster  default, 209 to 222,    22    32 to 39   264,142 to         680 of 760
-         241, 242, 244, 246,           min        276,256            (89.5%)
-         253 to 255
+Cluster  default, 209 to 222,    29    32 to 41   264,142 to         715 of 760
+         241, 242, 244, 246,           min        276,256            (94.1%)
+         253 to 255, 260 to 266
 ======== ======================= ===== ========== ================== ===============
 
 Every draw passed, with no marker outside the rules that stock blocks break
@@ -74,32 +75,32 @@ the six draws 205 to 210.
 The cluster did not reach every window. Each draw takes 152 windows, but
 the windows along the die's edges come in every draw, and only about 70 of
 the roughly 600 inner ones are chosen afresh, so the new windows per draw
-fell from 69 at the second draw to between 4 and 11 in the last six. With
-a chance of about 70 in 600 for each inner window in each draw, the 80
-windows left would need some 40 more draws to expect none left, about 23
-hours of draws at two threads each, or six hours on four lanes. The map
+fell from 69 at the second draw to between 2 and 10 in the last seven.
+With a chance of about 70 in 600 for each inner window in each draw, the
+45 windows left would need some 35 more draws to expect none left, about
+20 hours of draws at two threads each, or three hours on seven lanes. The map
 shows the windows drawn (``#``) and never drawn (``.``), north at the top,
 west at the left::
 
-   .#######################################
-   ####.#################.#################
-   #####.####.###########.###.#######..####
-   #########.#############.####.##..#######
-   ######.##.#######.######.#####.####.#.##
-   ###############.############.###########
-   #####.###################.#########.####
-   ######.##..########.#.####.###..########
-   #####.###.#.###.########..##.###########
-   ##############.########.##.#############
-   #####################.##################
-   ####.#####.#########.###########.#######
-   #########.##.#.##############..#.####.##
-   #####.#########.############.####..#####
-   #######.#######..#####.#######.#.#######
+   ########################################
+   ########################################
+   #####.####.###########.###########..####
+   #######################.#######.########
+   ######.##.##############.##########.#.##
+   ############################.###########
+   #####.###################.##############
+   ######.##############.####.###.#########
+   #########.#.###.#########.##.###########
+   ##############.#########################
+   ########################################
+   ####.###########################.#######
+   #########.##.#.##############.#######.##
+   ###############.##################.#####
+   ###############..###############.#######
    ######.#####.#.####.####################
-   ######.####.#######.#.######.###########
-   #############.###.########.#####.#######
+   ###########.################.###########
+   #################.##############.#######
    ########################################
 
-The 80 windows never drawn were not checked. The miss is listed in
+The 45 windows never drawn were not checked. The miss is listed in
 ``signoff/pending`` under a key of the project's own.

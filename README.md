@@ -29,7 +29,7 @@ Sign-off's mutant item passes at both levels with the default seed and
 with seeds 101 to 104, where 1.1's bench failed three of four further
 draws; 103 and 104 were run once on the final bench, as draws it was never
 tuned on ([runs/mutant_draws_2.rst](runs/mutant_draws_2.rst)). Further DRC
-draws reached every window of the tile and 680 of the
+draws reached every window of the tile and 715 of the
 cluster's 760 windows, with no marker outside the stock classes
 ([runs/drc_draws.rst](runs/drc_draws.rst)).
 
@@ -60,7 +60,7 @@ specification's port budgets let a tile input change at the tile's mean
 clock at the earliest, so each tile pads its inputs for its own clock
 spread, and tiles in one column share only the root of the tree, which
 leaves 17 ps of on-chip variation between their pins. The fourth is
-release 1.2's DRC coverage of the cluster (680 of 760 windows):
+release 1.2's DRC coverage of the cluster (715 of 760 windows):
 each of sign-off's draws takes the windows along the die's edges and about
 70 of the 600 inner ones at random, and a draw of the cluster took about
 half an hour at two threads, so the inner windows that no draw reached
@@ -146,7 +146,7 @@ on their own and the project's own scripts:
 | Port-visible survivors of seeds 101 and 102 caught | 0 of 12 | 12 of 12 | 12 of 12 |
 | PEs reaching every FMA corner class and a resume across one and two swaps | not measured | 32 of 32 | 32 of 32 (bench run `cases`) |
 | Random FMA operations against the model | none completed | >= 1,000,000, no mismatch | 1,146,063, no mismatch |
-| Cluster DRC windows drawn at least once | 492 of 760 | 760 of 760 | 680 (missed) |
+| Cluster DRC windows drawn at least once | 492 of 760 | 760 of 760 | 715 (missed) |
 | Tile DRC windows drawn at least once | 61 of 64 | 64 of 64 | 64 of 64 |
 | Sign-off coverage, lines / branches, tile and cluster | passes | passes, recorded | 99.30% / 99.32% and 99.38% / 99.05%, unchanged |
 | Every 1.0 and 1.1 target | met, three 1.1 misses listed | unchanged | unchanged, the three misses still listed |
