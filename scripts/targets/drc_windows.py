@@ -3,7 +3,7 @@
 Usage: drc_windows.py [--all] [--list FILE] LEVEL FOLDER...
 
 Each FOLDER is the drc folder of one run (OUT/drc), with one GDS clip for
-each window the deck ran on. On the routing layers (M2 and V1 up) a clip
+each window the deck ran on (window*.gds, or gzipped as window*.gds.gz). On the routing layers (M2 and V1 up) a clip
 holds only shapes that touch its window grown by a halo, which measures
 about 0.6 um, so a window can only be one whose grown box every such shape
 touches. The cells' own layers are left out, because a clip keeps shapes of
@@ -90,7 +90,8 @@ def main():
     shape = None
     failed = False
     for folder in args.folders:
-        clips = sorted(glob.glob(os.path.join(folder, "window*.gds")))
+        clips = sorted(glob.glob(os.path.join(folder, "window*.gds"))
+                       + glob.glob(os.path.join(folder, "window*.gds.gz")))
         if not clips:
             print(f"FAIL {args.level} {folder}: no window clips")
             failed = True
