@@ -542,8 +542,11 @@ slot from the fourth edge after the last chain word for that slot was
 sampled.
 
 At the swap, the old slot keeps its accumulator, so a later swap back resumes
-its partial sums. A swap to the slot that is already selected changes
-nothing. Each PE then works on the new slot if ``ctl_active`` is set and the
+its partial sums. A swap to the slot that is already selected, with
+``ctl_active`` high before and at the swap, changes nothing. With
+``ctl_active`` low at either swap it is a swap like any other, so the slot
+keeps its accumulator and a later swap back with ``ctl_active`` high resumes
+it. Each PE then works on the new slot if ``ctl_active`` is set and the
 slot's valid bit is set in that PE. Otherwise the PE has no active slot. It
 ignores its link inputs, sends no valid link word and issues nothing, while
 its chain and result stages still pass words. A swap to a slot that was never

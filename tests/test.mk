@@ -1,6 +1,6 @@
 # Unit tests, the case files and every testbench run: the project's test command
 
-.PHONY: test test-model test-cases test-fma test-fma-long test-tile test-tile-bad test-bench test-bench-bad \
+.PHONY: test test-model test-cases test-fma test-fma-long test-tile test-tile-long test-tile-bad test-bench test-bench-bad \
   test-bench-lines test-reach-bad
 
 test: test-model test-cases test-fma test-tile test-tile-bad test-bench test-bench-bad test-bench-lines \
@@ -22,6 +22,10 @@ test-fma-long:
 # The tile alone at its pins, and its bench on a wrong expected sum
 test-tile:
 	$(MAKE) -C tests/unit/tile run
+
+# The tile bench on forty seeds, run by make signoff
+test-tile-long:
+	$(MAKE) -C tests/unit/tile signoff
 
 test-tile-bad:
 	$(MAKE) -C tests/unit/tile bad

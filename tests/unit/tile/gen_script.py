@@ -28,6 +28,29 @@ RESULT_LANE = 10
 SETTLE = 24
 # Cycles between a slot's last chain word and a swap that names it
 LOAD_MARGIN = 12
+# Candidate operand sets tried for a reduction that shows its partial sum
+PLAN_TRIES = 400
+# Partial sums compared for the bit values they add to a slot's record
+PLAN_CHOICES = 8
+# Rounds over all six slots, each with a mixed load and two suspensions per slot
+SWEEPS = 4
+# Extra suspensions per slot for PEs whose partial sums met lone words in
+# too few bit values
+CLOSURE_ROUNDS = 5
+
+# Slice orders of one PE's words in a sweep load. Those with slice 0 after
+# the last slice 2 leave the slot invalid.
+WHOLE_ORDERS = [
+    (0, 1, 2), (0, 1, 2), (0, 2, 1), (0, 2, 1), (1, 0, 2), (2, 0, 1, 2),
+    (1, 2, 0, 2), (2, 0, 1), (1, 2, 0), (2, 1, 0)]
+PARTIAL_ORDERS = [(0, 1), (0,), (1, 2), (2,)]
+
+# Lone words into a suspended slot, as (slice, new data) per PE
+LONE_EVENTS = [
+    (), ((1, False),), ((1, True),), ((1, True),), ((2, False),), ((2, True),),
+    ((2, True),), ((1, False), (2, True)), ((2, False), (1, True)), ((0, False),),
+    ((0, True),), ((0, True), (1, False)), ((0, False), (1, True)), ((0, True), (2, True))]
+KEEP_EVENTS = [event for event in LONE_EVENTS if event and all(part for part, _ in event)]
 
 
 def link_word(last, data):
@@ -40,6 +63,17 @@ def chain_word(slot, part, hop, data):
 
 def result_word(hops, data):
     return 1 << 35 | hops << 32 | data
+
+
+def is_normal(bits):
+    return 0 < (bits >> 23) & 0xFF < 255
+
+
+def run_products(start, imm, negate, operands):
+    accumulator = Accumulator(start)
+    for a16 in operands:
+        accumulator.add_product(a16, imm, negate)
+    return accumulator.value
 
 
 def vertical_port(row):
@@ -64,6 +98,9 @@ class Slot:
         self.written = set()
         self.valid = False
         self.acc = None
+        self.earlier = []
+        self.last = None
+        self.met = set()
 
     def defined(self):
         return self.written == {0, 1, 2}
@@ -86,6 +123,8 @@ class Script:
         self.active = False
         self.busy_until = 0
         self.chain_at = [0] * NUM_CONTEXTS
+        self.exposed = {(pe, slot): set() for pe in PES for slot in range(NUM_CONTEXTS)}
+        self.idle_after = {(pe, slot): set() for pe in PES for slot in range(NUM_CONTEXTS)}
 
     # Script lines
 
@@ -113,10 +152,13 @@ class Script:
     def bf16(self):
         if self.rng.random() < 0.05:
             return self.rng.choice(INTERESTING_BF16)
+        return self.normal_bf16()
+
+    def normal_bf16(self):
         return (self.rng.getrandbits(1) << 15 | self.rng.randint(118, 136) << 7
                 | self.rng.getrandbits(7))
 
-    def config(self, row, col):
+    def config(self, row, col, normal=False):
         outputs = [self.rng.choice([SRC_OFF, 6, 7]) for _ in range(4)]
         outputs[horizontal_port(col)] = SRC_NORTH if row == 0 else SRC_SOUTH
         outputs[vertical_port(row)] = SRC_SUM
@@ -127,7 +169,8 @@ class Script:
             opb_port=self.rng.randrange(4), opb_imm=True, fma_en=True,
             negate=self.rng.random() < 0.3, result_en=True,
             last_mode=self.rng.choice([LAST_A, LAST_EITHER]),
-            last_keep=self.rng.randrange(16), imm=self.bf16()).encode()
+            last_keep=self.rng.randrange(16),
+            imm=self.normal_bf16() if normal else self.bf16()).encode()
 
     def pass_word(self):
         return chain_word(self.rng.randrange(8), self.rng.randrange(4),
@@ -151,11 +194,16 @@ class Script:
         if self.active and slot == self.selected:
             raise ModelError(f'chain word {word:07x} names the selected slot')
         state = self.slots[(row, hop)][slot]
+        if part != 0 and state.valid and state.acc is not None and is_normal(state.acc.value):
+            state.met.update((bit, state.acc.value >> bit & 1) for bit in range(32))
         state.bits = state.bits & ~(0xFFFF << 16 * part) | data << 16 * part
         state.written.add(part)
+        state.last = part
         if part == 0:
             state.valid = False
             state.acc = Accumulator()
+            state.earlier = []
+            state.met = set()
         if part == 2:
             state.valid = True
         self.chain_at[slot] = self.tick
@@ -224,6 +272,7 @@ class Script:
                 state.valid = False
                 state.written = set()
                 state.acc = None
+                state.met = set()
         self.selected = None
         self.active = False
 
@@ -232,10 +281,16 @@ class Script:
             raise ModelError(f'swap to slot {slot} before the tile is drained and loaded')
         self.comment(f'swap to slot {slot}, active {int(active)}')
         self.lines.append(f'S {slot} {int(active)}')
+        for pe in PES:
+            state = self.pe_slot(pe)
+            if state is not None:
+                state.earlier = (state.earlier + [state.acc.value])[-4:]
         self.selected = slot
         self.active = active
         for pe in PES:
             state = self.slots[pe][slot]
+            if active and not state.valid and state.last is not None:
+                self.idle_after[(pe, slot)].add(state.last)
             if active and state.valid and not state.defined():
                 raise ModelError(f'swap to slot {slot}, not loaded in PE {pe}')
         self.advance(2)
@@ -248,13 +303,14 @@ class Script:
 
     # Operands
 
-    def operand(self, row, col, last):
+    def operand(self, row, col, last, a16=None):
         data = self.rng.getrandbits(32)
         state = self.pe_slot((row, col))
         if state is None:
             return data | last << 32
         config = PeConfig.decode(state.bits)
-        a16 = self.bf16() if self.rng.random() < 0.8 else self.rng.getrandbits(16)
+        if a16 is None:
+            a16 = self.bf16() if self.rng.random() < 0.8 else self.rng.getrandbits(16)
         if config.opa_upper:
             data = data & 0xFFFF | a16 << 16
         else:
@@ -265,17 +321,23 @@ class Script:
                        link_word(last & keep, data))
         if last:
             total = state.acc.finish()
+            state.earlier = []
+            self.exposed[((row, col), self.selected)].update(state.met)
+            state.met = set()
             self.expect_any(vertical_lane(row, col), link_word(1, total))
             self.expect_any(RESULT_LANE + row, result_word(1 - col, total))
         return data | last << 32
 
-    def stream(self, lengths, last=True, gaps=0.3, chains=None):
+    def stream(self, lengths, last=True, gaps=0.3, chains=None, plans=None):
         """Operand words on every PE's vertical input, lengths per PE.
 
         The first word of every PE goes in the first cycle. Chain words
-        given in chains are driven alongside.
+        given in chains are driven alongside, and plans gives the operand A
+        values of some PEs.
         """
+        plans = {pe: values for pe, values in (plans or {}).items() if values}
         left = dict(lengths)
+        left.update({pe: len(values) for pe, values in plans.items()})
         chains = [list(words) for words in chains] if chains else [[], []]
         first = True
         while any(left.values()) or any(chains):
@@ -283,7 +345,9 @@ class Script:
                 if not count or (not first and self.rng.random() < gaps):
                     continue
                 left[(row, col)] = count - 1
-                word = self.operand(row, col, int(last and count == 1))
+                planned = plans.get((row, col))
+                a16 = planned[len(planned) - count] if planned else None
+                word = self.operand(row, col, int(last and count == 1), a16)
                 self.lines.append(f'L {vertical_lane(row, col)} {link_word(0, 0) | word:x}')
             for row in range(2):
                 if chains[row] and self.rng.random() < 0.5:
@@ -311,6 +375,205 @@ class Script:
     def quiet(self):
         self.stream({pe: 4 for pe in PES})
         self.settle()
+
+    # Reductions that show their partial sums
+
+    def scaled_bf16(self, start, imm):
+        """Operand A with a product one to eight binades below the partial sum in start."""
+        imm_exponent = (imm >> 7) & 0xFF
+        if is_normal(start):
+            target = ((start >> 23) & 0xFF) - self.rng.randint(1, 8)
+            exponent = min(max(target - imm_exponent + 127, 1), 254)
+        else:
+            exponent = self.rng.randint(100, 154)
+        return self.rng.getrandbits(1) << 15 | exponent << 7 | self.rng.getrandbits(7)
+
+    def shows(self, start, imm, negate, operands, rivals):
+        total = run_products(start, imm, negate, operands)
+        if not is_normal(total):
+            return False
+        if any(run_products(start, imm, negate, operands[:index] + operands[index + 1:]) == total
+               for index in range(len(operands))):
+            return False
+        return all(run_products(rival, imm, negate, operands) != total for rival in rivals)
+
+    def plan(self, pe, count, last):
+        """Operand A values for the active slot of pe.
+
+        The sum must change if any one product is missing, and, when the slot
+        holds a partial sum, if that sum were lost, had any one bit flipped, or
+        went back to a value it held at an earlier swap. A partial sum is
+        picked for the bit values that lone words have not yet met in the slot.
+        """
+        state = self.pe_slot(pe)
+        if state is None:
+            return None
+        config = PeConfig.decode(state.bits)
+        start = state.acc.value
+        rivals = []
+        if is_normal(start):
+            rivals = [0] + [start ^ 1 << bit for bit in range(32)]
+            rivals += [value for value in state.earlier if value != start]
+        if (config.imm >> 7) & 0xFF in (0, 255):
+            self.comment(f'PE {pe}: immediate {config.imm:04x} leaves no plan')
+            return None
+        found = []
+        for _ in range(PLAN_TRIES):
+            operands = [self.scaled_bf16(start, config.imm) for _ in range(count)]
+            if self.shows(start, config.imm, config.negate, operands, rivals):
+                found.append(operands)
+                if last or len(found) == PLAN_CHOICES:
+                    break
+        if not found:
+            self.comment(f'PE {pe}: no operands show the partial sum {start:08x}')
+            return None
+        exposed = self.exposed[(pe, self.selected)]
+
+        def fresh_bits(operands):
+            total = run_products(start, config.imm, config.negate, operands)
+            return sum((bit, total >> bit & 1) not in exposed for bit in range(32))
+        return max(found, key=fresh_bits)
+
+    def planned_stream(self, low, high, last):
+        plans = {pe: self.plan(pe, self.rng.randint(low, high), last) for pe in PES}
+        self.stream(self.lengths(low, high), last=last, plans=plans)
+        self.settle()
+
+    # Loads and lone words over several slots
+
+    def merge(self, sequences):
+        """One row's chain words from several PE and slot sequences."""
+        sequences = [list(words) for words in sequences if words]
+        if self.rng.random() < 0.3:
+            self.rng.shuffle(sequences)
+            return [word for words in sequences for word in words]
+        merged = []
+        while sequences:
+            words = self.rng.choice(sequences)
+            merged.append(words.pop(0))
+            if not words:
+                sequences.remove(words)
+        return merged
+
+    def sweep_load(self, slots):
+        """Every PE's words for the given slots, mixed in random orders."""
+        self.comment(f'mixed load of slots {", ".join(map(str, slots))}')
+        sequences = [[], []]
+        for slot in slots:
+            for row, col in PES:
+                state = self.slots[(row, col)][slot]
+                if state.defined() and self.rng.random() < 0.2:
+                    order = self.rng.choice(PARTIAL_ORDERS)
+                else:
+                    order = self.rng.choice(WHOLE_ORDERS)
+                bits = self.config(row, col, normal=True)
+                words = []
+                for index, part in enumerate(order):
+                    source = bits if part not in order[index + 1:] else self.config(row, col, normal=True)
+                    words.append(chain_word(slot, part, col, (source >> 16 * part) & 0xFFFF))
+                sequences[row].append(words)
+        self.drive_chains([self.merge(sequences[0]), self.merge(sequences[1])], passing=0.2, gaps=0.2)
+
+    def lone_words(self, slot, keep=()):
+        """Single slices into slot, with new or unchanged data.
+
+        PEs in keep get words that leave the partial sum in place.
+        """
+        sequences = [[], []]
+        for row, col in PES:
+            state = self.slots[(row, col)][slot]
+            fresh = self.config(row, col, normal=True)
+            words = []
+            for part, new in self.rng.choice(KEEP_EVENTS if (row, col) in keep else LONE_EVENTS):
+                bits = fresh if new else state.bits
+                words.append(chain_word(slot, part, col, (bits >> 16 * part) & 0xFFFF))
+            sequences[row].append(words)
+        return [self.merge(sequences[0]), self.merge(sequences[1])]
+
+    def suspension(self, slot, resume=False, finish=True, keep=()):
+        """A partial sum in slot, lone words while it waits, then more products.
+
+        With resume, the partial sums of the suspension before go on, and
+        without finish they are left for the next one.
+        """
+        if not (self.active and self.selected == slot):
+            self.swap(slot, True)
+        if not resume:
+            self.planned_stream(2, 4, last=False)
+        if self.rng.random() < 0.25:
+            self.swap(slot, True)
+        if self.rng.random() < 0.6:
+            other = self.rng.choice([index for index in range(NUM_CONTEXTS) if index != slot])
+            self.swap(other, self.rng.random() < 0.7)
+            self.comment(f'lone words into slot {slot} beside reductions in slot {other}')
+            self.stream(self.lengths(2, 4), chains=self.lone_words(slot, keep))
+            self.settle()
+        else:
+            self.swap(slot, False)
+            self.comment(f'lone words into slot {slot} while it is selected and inactive')
+            self.drive_chains(self.lone_words(slot, keep), passing=0.2, gaps=0.3)
+            self.advance(LOAD_MARGIN)
+        self.swap(slot, True)
+        self.planned_stream(2, 5, last=finish)
+
+    def sweep(self):
+        self.swap(self.rng.randrange(NUM_CONTEXTS), False)
+        slots = list(range(NUM_CONTEXTS))
+        self.rng.shuffle(slots)
+        self.sweep_load(slots)
+        self.advance(LOAD_MARGIN)
+        self.rng.shuffle(slots)
+        for slot in slots:
+            self.comment(f'slot {slot}: partial sums across swaps and lone words')
+            finish = self.rng.random() < 0.7
+            self.suspension(slot, finish=finish)
+            self.suspension(slot, resume=not finish)
+
+    def unchanged_words(self, slot, parts):
+        """Chain words that write slices of slot with the data they hold, slices per PE."""
+        rows = [[], []]
+        for (row, col), wanted in parts.items():
+            bits = self.slots[(row, col)][slot].bits
+            rows[row] += [chain_word(slot, part, col, (bits >> 16 * part) & 0xFFFF) for part in wanted]
+        return rows
+
+    def swap_in_after(self, slot, rows, text):
+        self.comment(f'slot {slot}: {text}')
+        self.swap(slot, False)
+        self.drive_chains(rows, passing=0.2)
+        self.advance(LOAD_MARGIN)
+        self.swap(slot, True)
+
+    def closure(self):
+        """Per slot, what the sweeps left out in some PEs.
+
+        Every PE is seen idle after a lone slice 0 and after slices 0 and 1,
+        its partial sums meet lone words in every bit value, and it runs
+        whole reductions after a lone slice-1 word.
+        """
+        for slot in range(NUM_CONTEXTS):
+            for _ in range(2):
+                parts = {}
+                for pe in PES:
+                    seen = self.idle_after[(pe, slot)]
+                    parts[pe] = (0,) if 0 not in seen else (0, 1) if 1 not in seen else ()
+                if any(parts.values()):
+                    rows = self.unchanged_words(slot, parts)
+                    self.swap_in_after(slot, rows, 'partial loads, then a swap in')
+                    self.quiet()
+
+            for _ in range(CLOSURE_ROUNDS):
+                short = [pe for pe in PES if len(self.exposed[(pe, slot)]) < 64]
+                if not short:
+                    break
+                restore = {pe: (2,) for pe in PES if not self.slots[pe][slot].valid}
+                self.swap_in_after(slot, self.unchanged_words(slot, restore),
+                                   f'more lone words on partial sums of PEs {short}')
+                self.suspension(slot, keep=short)
+
+            parts = {pe: (1,) if self.slots[pe][slot].valid else (2, 1) for pe in PES}
+            self.swap_in_after(slot, self.unchanged_words(slot, parts), 'lone slice-1 words, then a swap in')
+            self.quiet()
 
 
 def build(seed):
@@ -420,6 +683,10 @@ def build(seed):
         script.swap(5, True)
         script.stream(script.lengths())
         script.settle()
+
+    for _ in range(SWEEPS):
+        script.sweep()
+    script.closure()
 
     script.lines.append(f'X {script.expected}')
     return script.lines
