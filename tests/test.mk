@@ -13,7 +13,7 @@ test-cases:
 	python3 -m model.gen_cases --check
 
 test-fma:
-	$(MAKE) -C tests/unit/fma run
+	$(MAKE) -C tests/unit/fma run run-bad
 
 # A million random operations against the model, run by make signoff
 test-fma-long:

@@ -11,13 +11,17 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..'
 from model.cgra_fp import SIGN_BIT, bf16_mul  # noqa: E402
 from gen_vectors import (SPECIAL_BF16, SPECIAL_FP32, Stream, aligned_sums, bf16,  # noqa: E402
                          cancelling_sums, directed, fp32, gap, long_reductions,
-                         random_bf16, random_reductions)
+                         product_at, random_bf16, random_reductions)
 
 NAN_BF16 = [0x7FC0, 0xFFC0, 0x7F81, 0xFFC1, 0x7FFF, 0xFFFF]
 INF_BF16 = [0x7F80, 0xFF80]
 ZERO_BF16 = [0x0000, 0x8000, 0x0001, 0x8001, 0x007F, 0x807F]
 NAN_FP32 = [0x7FC00000, 0xFFC00000, 0x7F800001, 0xFFFFFFFF, 0x7FFFFFFF]
 INF_FP32 = [0x7F800000, 0xFF800000]
+
+# Exponent differences at single bits and at the edges of the 32-place alignment
+DIFFERENCE_EDGES = (1, 2, 4, 8, 16, 24, 25, 26, 30, 31, 32, 33, 63, 64, 65, 95, 96,
+                    127, 128, 129, 160, 192, 224, 253)
 
 
 # Operands and accumulator values
@@ -258,6 +262,40 @@ def negative_zeros(stream, rng, count):
         maybe_reset(stream, rng)
 
 
+def alignments(stream, rng, count):
+    """An accumulator and a product whose exponents differ by any amount, either way round."""
+    for _ in range(count):
+        if rng.random() < 0.5:
+            difference = rng.choice(DIFFERENCE_EDGES)
+        else:
+            difference = rng.randint(0, 253)
+        low = rng.randint(1, 254 - difference)
+        if rng.random() < 0.5:
+            product_exp, acc_exp = low + difference, low
+        else:
+            product_exp, acc_exp = low, low + difference
+        acc_sign = random_sign(rng)
+        product_sign = random_sign(rng)
+        negate = rng.random() < 0.5
+        fraction_a = rng.choice((0, 0x7F, rng.getrandbits(7)))
+        fraction_b = rng.choice((0, 0x7F, rng.getrandbits(7)))
+        a16, b16 = product_at(product_exp, product_sign, fraction_a, fraction_b, negate)
+
+        if rng.random() < 0.6:
+            acc_fraction = rng.choice((0, 0x7FFFFF, rng.getrandbits(23)))
+            stream.load(fp32(acc_sign, acc_exp, acc_fraction), rng.randint(2, 3))
+        else:
+            # The accumulator from a product of its own
+            if rng.random() < 0.8:
+                stream.load(rng.choice((0x00000000, 0x80000000)), rng.randint(2, 3))
+            else:
+                stream.reset(rng.choice((1, 2, 3)))
+            c16, d16 = product_at(acc_exp, acc_sign, rng.getrandbits(7), rng.getrandbits(7))
+            stream.product(c16, d16, False, False, gap(rng))
+        stream.product(a16, b16, negate, rng.random() < 0.5, gap(rng))
+        maybe_reset(stream, rng)
+
+
 # Whole run
 
 def generate(seed):
@@ -275,6 +313,7 @@ def generate(seed):
     specials(stream, rng, 25000)
     ties(stream, rng, 60000)
     negative_zeros(stream, rng, 15000)
+    alignments(stream, rng, 30000)
     return stream
 
 

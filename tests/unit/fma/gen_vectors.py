@@ -8,7 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', '..', '..'))
 
-from model.cgra_fp import Accumulator  # noqa: E402
+from model.cgra_fp import Accumulator, bf16_mul  # noqa: E402
 
 PRODUCT = 0
 LOAD = 1
@@ -87,6 +87,19 @@ def gap(rng):
     return 0 if rng.random() < 0.7 else rng.randint(1, 3)
 
 
+def product_at(exponent, sign, fraction_a, fraction_b, negate=False):
+    """Normal operands whose product has the biased FP32 exponent and sign given."""
+    top = ((128 | fraction_a) * (128 | fraction_b)).bit_length() - 15
+    total = exponent + 127 - top
+    a_exp = min(254, total - 1)
+    a16 = bf16(sign ^ int(negate), a_exp, fraction_a)
+    b16 = bf16(0, total - a_exp, fraction_b)
+    product = bf16_mul(a16, b16, negate)
+    if (product >> 23) & 0xFF != exponent or product >> 31 != sign:
+        raise ValueError(f'no product at exponent {exponent} from {a16:04x} {b16:04x}')
+    return a16, b16
+
+
 # Directed cases
 
 def directed(stream):
@@ -153,11 +166,40 @@ def directed(stream):
                 stream.product(a16, b16, last=False)
                 stream.product(one, one, last=True)
 
+    # Every exponent difference
+    alignments(stream)
+
     # Special accumulator values met by ordinary products
     for acc in SPECIAL_FP32:
         for a16 in (0x0000, 0x8000, one, 0xBF80, 0x0080, 0x8080, 0x7F7F):
             stream.load(acc)
             stream.product(a16, one, last=True)
+
+
+# Every exponent difference, each way round, with both signs on each side.
+# The smaller addend sits at exponent 1, the larger at 254, or the pair is
+# centred on 127, and the significands are powers of two, full or mixed.
+ALIGN_SIGNIFICANDS = ((0x000000, 0x00, 0x00), (0x7FFFFF, 0x7F, 0x7F), (0x5A5A5B, 0x35, 0x4B))
+
+
+def alignments(stream, omit=None):
+    for difference in range(254):
+        for product_larger in (True, False):
+            small = (1, 254 - difference, 127 - difference // 2)
+            for index, (acc_fraction, fraction_a, fraction_b) in enumerate(ALIGN_SIGNIFICANDS):
+                low = small[index]
+                high = low + difference
+                product_exp, acc_exp = (high, low) if product_larger else (low, high)
+                for acc_sign in (0, 1):
+                    for product_sign in (0, 1):
+                        acc = fp32(acc_sign, acc_exp, acc_fraction)
+                        negate = (acc_sign + product_sign + index) & 1 == 1
+                        a16, b16 = product_at(product_exp, product_sign, fraction_a,
+                                              fraction_b, negate)
+                        if omit and omit(acc, bf16_mul(a16, b16, negate)):
+                            continue
+                        stream.load(acc)
+                        stream.product(a16, b16, negate, last=True)
 
 
 # Random streams
@@ -212,15 +254,29 @@ def main():
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--scale', type=int, default=1,
                         help='multiplies the number of random cases')
+    parser.add_argument('--alignment-only', metavar='CLASS',
+                        help='write one product of every alignment class but this one')
     args = parser.parse_args()
 
-    rng = random.Random(args.seed)
     stream = Stream()
-    directed(stream)
-    random_reductions(stream, rng, 40000 * args.scale)
-    aligned_sums(stream, rng, 20000 * args.scale)
-    cancelling_sums(stream, rng, 10000 * args.scale)
-    long_reductions(stream, rng, 4 * args.scale, 2000)
+    if args.alignment_only:
+        from alignment import alignment_class
+        seen = {None, args.alignment_only}
+
+        def omit(acc, product):
+            name = alignment_class(acc, product)
+            if name in seen:
+                return True
+            seen.add(name)
+            return False
+        alignments(stream, omit)
+    else:
+        rng = random.Random(args.seed)
+        directed(stream)
+        random_reductions(stream, rng, 40000 * args.scale)
+        aligned_sums(stream, rng, 20000 * args.scale)
+        cancelling_sums(stream, rng, 10000 * args.scale)
+        long_reductions(stream, rng, 4 * args.scale, 2000)
 
     with open(args.output, 'w') as handle:
         handle.write('\n'.join(stream.lines) + '\n')

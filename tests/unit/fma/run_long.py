@@ -12,6 +12,7 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), '..'
 
 from model.cgra_fp import CANONICAL_NAN, bf16_mul, fp32_add  # noqa: E402
 import gen_long  # noqa: E402
+from alignment import CLASSES as ALIGNMENT_CLASSES, alignment_class  # noqa: E402
 
 PRODUCT = 0
 LOAD = 1
@@ -38,7 +39,7 @@ CLASSES = (
     ('load', 'accumulator load'),
     ('reset', 'reset'),
     ('reset_drop', 'product dropped by a reset in the next cycle'),
-)
+) + ALIGNMENT_CLASSES
 
 
 # Exact values
@@ -98,6 +99,9 @@ def classify(a16, b16, acc, product, total):
 
     if acc_exp == 0xFF or product_exp == 0xFF:
         return found
+    alignment = alignment_class(acc, product)
+    if alignment:
+        found.append(alignment)
     acc_value = fp32_integer(acc)
     product_value = fp32_integer(product)
     exact = acc_value + product_value
@@ -269,8 +273,9 @@ def main():
     # Report
     print(f'operations {operations}')
     print('classes (hits, definition)')
+    width = max(len(name) for name, _ in CLASSES)
     for name, definition in CLASSES:
-        print(f'  {name:18} {replay.counts[name]:8}  {definition}')
+        print(f'  {name:{width}} {replay.counts[name]:8}  {definition}')
     print(f'mismatches {mismatches if mismatches is not None else "unknown"}')
     print(f'time {finished - start:.1f} s (generation {generated - start:.1f} s, '
           f'model replay {replayed - generated:.1f} s, bench {walltime}), '
