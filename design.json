@@ -68,7 +68,8 @@
       "+test=bist",
       "+test=random",
       "+test=bist +sram_fault",
-      "+test=cases +play=reach_fma,reach_resume,reach_send"
+      "+test=cases +play=reach_fma,reach_resume,reach_send",
+      "+test=cases +play=drops,pair_errors,overruns"
     ]
   },
   "spec": [

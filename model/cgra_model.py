@@ -293,6 +293,9 @@ class Cluster:
         self.swap_steps = []
         self.memory_tests = 0
         self.drain_marks = []   # sums made before each drain event
+        self.marks = []         # (sums made before it, line) of D and S events
+        self.status_checks = []
+        self.resets = 0
         self.log = []
 
     # Ingress
@@ -402,6 +405,31 @@ class Cluster:
                 active = (mask >> tile_of(row, col)) & 1
                 self.pe_slot[row][col] = slot if active else None
         self.log.append(f'step {self.steps}: swap to slot {slot}, mask {mask:02x}')
+
+    def reset(self):
+        """rst_n at its minimum length between two packets, with the array
+        drained. The library and the slots' configurations stay, but no slot
+        counts as loaded and none is active."""
+        if not self.drained():
+            raise ModelError('a reset with words in the array')
+        self.slot_loaded = [False] * self.num_contexts
+        self.slot_mask = [0] * self.num_contexts
+        self.active_slot = None
+        self.pe_slot = [[None] * PE_COLS for _ in range(PE_ROWS)]
+        self.pes = [[Pe() for _ in range(PE_COLS)] for _ in range(PE_ROWS)]
+        self.packet_type = None
+        self.packet_index = 0
+        self.packet_dropped = False
+        self.flags = dict.fromkeys(FLAG_NAMES, 0)
+        self.overruns = 0
+        self.resets += 1
+        self.log.append(f'step {self.steps}: reset')
+
+    def status_check(self):
+        self.drain()
+        values = tuple(self.flags[name] for name in FLAG_NAMES)
+        self.status_checks.append(values)
+        self.marks.append((len(self.sums), 'S ' + ' '.join(str(value) for value in values)))
 
     def memory_test(self):
         """The memory test, once every load taken before it has read its set.
@@ -566,8 +594,8 @@ class Cluster:
 # Stimulus files
 
 def read_stim(path):
-    """Events of a stimulus file: ('B', tuser, tlast, tdata), ('G', n), ('D',)
-    or ('M',)."""
+    """Events of a stimulus file: ('B', tuser, tlast, tdata), ('G', n), ('D',),
+    ('M',), ('S',) or ('R',)."""
     events = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -582,7 +610,7 @@ def read_stim(path):
                     events.append(('B', int(fields[1]), int(fields[2]), int(fields[3], 16)))
                 elif fields[0] == 'G' and len(fields) == 2:
                     events.append(('G', int(fields[1])))
-                elif fields[0] in ('D', 'M') and len(fields) == 1:
+                elif fields[0] in ('D', 'M', 'S', 'R') and len(fields) == 1:
                     events.append((fields[0],))
                 else:
                     raise ValueError('unknown line')
@@ -596,9 +624,11 @@ def run_events(events, num_contexts=DEFAULT_CONTEXTS, timing=None, cluster_class
 
     After an M event the beats go on back to back, so the next beats fall on
     the edges at which the ingress can still take them. A load command taken
-    there runs before the test and reads the library as it stood."""
+    there runs before the test and reads the library as it stood. An R event
+    must follow an S event, which drains the array."""
     cluster = (cluster_class or Cluster)(num_contexts, timing)
     open_edges = None
+    previous = None
 
     def edges_pass(count):
         nonlocal open_edges
@@ -624,12 +654,24 @@ def run_events(events, num_contexts=DEFAULT_CONTEXTS, timing=None, cluster_class
                 raise ModelError('a drain mark right behind a memory test start')
             cluster.drain()
             cluster.drain_marks.append(len(cluster.sums))
+            cluster.marks.append((len(cluster.sums), 'D'))
+        elif event[0] in ('S', 'R'):
+            if open_edges is not None:
+                raise ModelError('a status check or reset right behind a memory test start')
+            if event[0] == 'S':
+                cluster.status_check()
+            elif previous != 'S':
+                raise ModelError('a reset that does not follow a status check')
+            else:
+                cluster.reset()
         elif event[0] == 'M':
             if open_edges is not None:
                 raise ModelError('a memory test start right behind another')
             if cluster.packet_type == LIBRARY_WRITE:
                 raise ModelError('memory test inside a library write packet')
             open_edges = MBIST_OPEN_EDGES
+        if event[0] != '#':
+            previous = event[0]
     edges_pass(MBIST_OPEN_EDGES)
     cluster.drain()
     return cluster
@@ -638,13 +680,12 @@ def run_events(events, num_contexts=DEFAULT_CONTEXTS, timing=None, cluster_class
 def expect_lines(cluster):
     """Sums, drain marks, flags and counts in the expect.txt format."""
     lines = []
-    marks = list(cluster.drain_marks)
+    marks = list(cluster.marks)
     for index, (_, row, col, value) in enumerate(cluster.sums):
-        while marks and marks[0] == index:
-            lines.append('D')
-            marks.pop(0)
+        while marks and marks[0][0] == index:
+            lines.append(marks.pop(0)[1])
         lines.append(f'R {row} {col} {value:08x}')
-    lines += ['D'] * len(marks)
+    lines += [line for _, line in marks]
     for name in FLAG_NAMES:
         lines.append(f'F {name} {cluster.flags[name]}')
     lines.append(f'C beats {cluster.operand_beats}')

@@ -276,7 +276,7 @@ def stim_lines(case):
             lines.append(f'B {event[1]} {event[2]} {event[3]:032x}')
         elif event[0] == 'G':
             lines.append(f'G {event[1]}')
-        elif event[0] in ('D', 'M'):
+        elif event[0] in ('D', 'M', 'S', 'R'):
             lines.append(event[0])
         else:
             lines.append(f'# {event[1]}')
@@ -1350,11 +1350,245 @@ def case_bist_load():
     return case
 
 
+# Error events one at a time
+
+def check_status(case, *flags):
+    """An S line: the bench compares the status ports with the model's."""
+    case.events.append(('S',))
+    case.intended.append(tuple(flags))
+
+
+def core_reset(case):
+    case.events.append(('R',))
+
+
+def status_as_intended(case):
+    return lambda c: c.status_checks == case.intended
+
+
+DROP_SETS = (2, 11, 17)
+ALL_BITS = (1 << 128) - 1
+LOAD_FIELDS = 0xF | 0x1F << 8 | 0x7 << 16 | 0xFF << 24
+SWAP_FIELDS = 0xF | 0x7 << 16
+
+
+def junk_load(case, library_set, slot, mask):
+    """A legal load with random bits in every field that it ignores."""
+    case.comment(f'load set {library_set} into slot {slot}, mask {mask:02x}, '
+                 'ignored bits set')
+    junk = case.rng.getrandbits(128) & ALL_BITS & ~LOAD_FIELDS
+    case.beat(COMMAND, 1, load_tdata(library_set, slot, mask) | junk)
+
+
+def junk_swap(case, slot):
+    case.comment(f'swap to slot {slot}, ignored bits set')
+    junk = case.rng.getrandbits(128) & ALL_BITS & ~SWAP_FIELDS
+    case.beat(COMMAND, 1, swap_tdata(slot) | junk)
+
+
+def drop_block(case, text, beats, slots, flags, reset=True, mask=0xFF):
+    """Sets P and Q in slots a and b, part of a reduction in a, then the
+    dropped packet. The reduction then ends in a, b runs, and P is loaded
+    into c and runs. A packet that acted as a swap would split the reduction,
+    one that acted as a load would change b's sums, and one that upset the
+    sequencer or the library would change c's."""
+    first, second, third = DROP_SETS
+    a, b, c = slots
+    if reset:
+        core_reset(case)
+    junk_load(case, first, a, mask)
+    junk_load(case, second, b, 0xFF)
+    junk_swap(case, a)
+    case.random_packet(2, ending=False)
+    check_status(case, 0, 0, 0, 0, 0)
+    case.comment(f'dropped: {text}')
+    for beat in beats:
+        case.beat(*beat)
+    check_status(case, *flags)
+    case.random_packet(2, text=f'the reduction in slot {a}, ended')
+    junk_swap(case, b)
+    case.random_packet(2)
+    junk_load(case, first, c, 0xFF)
+    junk_swap(case, c)
+    case.random_packet(2)
+    check_status(case, *flags)
+
+
+def case_drops():
+    case = Case('drops', 19, [
+        'Every kind of dropped packet on its own, between two status checks',
+        'and behind a reset. Slots a and b hold sets 2 and 11 and a reduction',
+        'is open in a when the packet comes. The reduction then ends in a, b',
+        'runs, and set 2 is loaded into a third slot c and runs, so a dropped',
+        'packet that acted as a load, a swap or a library write changes a sum.',
+        'Set 17 is named by the dropped loads. Every legal command carries',
+        'random bits in the fields that it ignores.'],
+        flags={'bad_packet': 1})
+    case.intended = []
+    rng = case.rng
+    contexts = read_num_contexts()
+    first, second, third = DROP_SETS
+    case.write_set(first, imm_grid(rng))
+    case.write_set(second, imm_grid(rng, upper=False))
+    case.write_set(third, imm_grid(rng))
+
+    def slots(a):
+        return a % contexts, (a + 1) % contexts, (a + 2) % contexts
+
+    def command(tdata):
+        return [(COMMAND, 1, tdata)]
+
+    bad = (1, 0, 0, 0, 0)
+    for slot in range(contexts):
+        case.comment(f'refused load into the active slot {slot}')
+        drop_block(case, f'load of set {third} into the active slot {slot}',
+                   command(load_tdata(third, slot, 0xFF)), slots(slot),
+                   (1, 1, 0, 0, 0), reset=slot > 0)
+    drop_block(case, f'load of set {third} into the active slot 3, loaded with mask 00',
+               command(load_tdata(third, 3, 0xFF)), slots(3), (1, 1, 0, 0, 0), mask=0x00)
+
+    # Slot j was loaded before the reset, and is loaded again as slot c
+    for slot in range(contexts):
+        a, b, _ = slots(slot + 1)
+        drop_block(case, f'swap to slot {slot}, not loaded since the reset',
+                   command(swap_tdata(slot)), (a, b, slot), bad)
+
+    block = 0
+    for opcode in (0,) + tuple(range(3, 16)):
+        a, b, c = slots(block)
+        drop_block(case, f'reserved opcode {opcode}',
+                   command(command_tdata(opcode, third, b, 0xFF)), (a, b, c), bad)
+        block += 1
+    for library_set in range(21, 32):
+        a, b, c = slots(block)
+        drop_block(case, f'load of set {library_set} into slot {b}',
+                   command(load_tdata(library_set, b, 0xFF)), (a, b, c), bad)
+        block += 1
+    for slot in range(contexts, 8):
+        drop_block(case, f'load of set {third} into slot {slot}',
+                   command(load_tdata(third, slot, 0xFF)), slots(block), bad)
+        block += 1
+        drop_block(case, f'swap to slot {slot}', command(swap_tdata(slot)),
+                   slots(block), bad)
+        block += 1
+
+    a, b, c = slots(block)
+    drop_block(case, f'a load and a swap of slot {b} in one packet',
+               [(COMMAND, 0, load_tdata(third, b, 0xFF)), (COMMAND, 1, swap_tdata(b))],
+               (a, b, c), bad)
+    block += 1
+    a, b, c = slots(block)
+    drop_block(case, f'a swap, a load and a swap of slot {b} in one packet',
+               [(COMMAND, 0, swap_tdata(b)), (COMMAND, 0, load_tdata(third, b, 0xFF)),
+                (COMMAND, 1, swap_tdata(b))], (a, b, c), bad)
+    block += 1
+
+    # The odd header points into set 2, which slot c loads afterwards
+    address = SET_WORDS * first + 1
+    drop_block(case, f'library write at the odd address {address}',
+               [(LIBRARY_WRITE, 0, address), (LIBRARY_WRITE, 0, rng.getrandbits(128)),
+                (LIBRARY_WRITE, 1, rng.getrandbits(128))], slots(block), bad)
+    block += 1
+    drop_block(case, f'library write header alone, at the odd address {address + 2}',
+               [(LIBRARY_WRITE, 1, address + 2)], slots(block), bad)
+
+    case.check('status checks as intended', status_as_intended(case))
+    case.check('one dropped packet after each reset',
+               lambda c: c.dropped_packets == c.resets + 1)
+    return case
+
+
+def pair_grid(row, col, missing):
+    """PE (row, col) takes one operand from the west and the other from the
+    north, where nothing is ever sent."""
+    grid = empty_grid()
+    grid[row][:col] = [pe() for _ in range(col)]
+    ports = (WEST, NORTH) if missing == 'B' else (NORTH, WEST)
+    grid[row][col] = pe(out_e=0, opa_port=ports[0], opb_port=ports[1], fma_en=True,
+                        result_en=True)
+    return grid
+
+
+def case_pair_errors():
+    case = Case('pair_errors', 20, [
+        'A pairing error in one PE at a time, behind a reset: operand A from the',
+        'west without B, then B from the west without A, in each of the 32 PEs.',
+        'The lane reaches the PE through its western neighbours, and one beat',
+        'is played. Each library header carries random bits above its address.'],
+        flags={'pair_error': 1})
+    case.intended = []
+    contexts = read_num_contexts()
+    block = 0
+    for row in range(PE_ROWS):
+        for col in range(PE_COLS):
+            for missing in ('B', 'A'):
+                if block:
+                    core_reset(case)
+                library_set, slot = block % 21, block % contexts
+                case.comment(f'PE ({row},{col}) without operand {missing}, set '
+                             f'{library_set}, ignored header bits set')
+                beats = library_write_beats(SET_WORDS * library_set,
+                                            set_words(pair_grid(row, col, missing)))
+                beats[0] = (LIBRARY_WRITE, 0, beats[0][2] | case.rng.getrandbits(119) << 9)
+                for beat in beats:
+                    case.beat(*beat)
+                case.load(library_set, slot, 0xFF)
+                case.swap(slot)
+                case.random_packet(1)
+                check_status(case, 0, 0, 0, 1, 0)
+                block += 1
+    case.check('status checks as intended', status_as_intended(case))
+    case.check('no product and no sum', lambda c: c.products == 0 and not c.sums)
+    return case
+
+
+def overrun_grid(rng, row, col):
+    """PE (row, col - 1) ends a reduction on every beat, so its sums hold
+    the result path while PE (row, col) ends two."""
+    grid = empty_grid()
+    immediates = distinct_immediates(rng, 2)
+    grid[row][:col - 1] = [pe() for _ in range(col - 1)]
+    grid[row][col - 1] = times_imm(immediates[0])
+    grid[row][col] = times_imm(immediates[1], out_e=0)
+    return grid
+
+
+def case_overruns():
+    case = Case('overruns', 21, [
+        'One overrun at a time, in every PE of columns 1 to 7, with the count',
+        'checked after each. The western neighbour and the PE both end a',
+        'reduction on each of two one-beat packets, and the neighbour\'s sums',
+        'keep the PE\'s first sum waiting, so its second is lost. A PE of column',
+        '0 has no western neighbour and cannot overrun. The count holds when',
+        'the two beats are accepted back to back.'],
+        flags={'overrun': 1, 'overrun_count': PE_ROWS * (PE_COLS - 1)}, jitter=False)
+    case.intended = []
+    rng = case.rng
+    block = 0
+    for row in range(PE_ROWS):
+        for col in range(1, PE_COLS):
+            library_set, slot = block % 21, block % 2
+            case.write_set(library_set, overrun_grid(rng, row, col),
+                           f'PE ({row},{col}) overruns, set {library_set}')
+            case.load(library_set, slot, 0xFF)
+            case.swap(slot)
+            case.random_packet(1)
+            case.random_packet(1)
+            block += 1
+            check_status(case, 0, 0, 1, 0, block)
+    case.check('status checks as intended', status_as_intended(case))
+    case.check('one overrun in each PE but column 0',
+               lambda c: sorted((row, col) for _, row, col in c.overrun_events)
+               == [(row, col) for row in range(PE_ROWS) for col in range(1, PE_COLS)])
+    return case
+
+
 CASES = (case_full_load, case_half_idle, case_idle, case_context,
          case_mask_col0, case_lone_beat, case_order, case_errors, case_base,
          case_random_a, case_random_b, case_backlog, case_specials, case_turns,
          case_fma_corners, case_resume, case_swap_in_load, case_delay_lines,
-         case_north_sum, case_pair_tile, case_bist_load)
+         case_north_sum, case_pair_tile, case_bist_load, case_drops,
+         case_pair_errors, case_overruns)
 
 
 # Command line

@@ -1,12 +1,14 @@
 """Unit tests of the cluster model against hand-worked examples."""
 
+import tempfile
 import unittest
+from pathlib import Path
 
 from model.cgra_model import (
     LAST_B, NORTH, OPERANDS, OPERANDS_LAST, SOUTH, SRC_SUM, SRC_WEST, WEST,
     Cluster, IDLE_PE, ModelError, PeConfig,
-    Timing, command_tdata, library_write_beats, load_tdata, operand_tdata,
-    set_configs, set_words, swap_tdata)
+    Timing, command_tdata, expect_lines, library_write_beats, load_tdata,
+    operand_tdata, read_stim, run_events, set_configs, set_words, swap_tdata)
 
 KEEP_ALL = 0xF
 
@@ -227,6 +229,81 @@ class ArrayTest(unittest.TestCase):
         cluster = Cluster()
         with self.assertRaises(ModelError):
             cluster.beat(3, 1, load_tdata(4, 0, 0xFF))
+
+
+class ResetTest(unittest.TestCase):
+
+    def test_reset_keeps_the_library_only(self):
+        configs = grid(times_imm(0x4000))
+        cluster = start(configs, slot=1)
+        cluster.beat(3, 1, load_tdata(0, 1, 0xFF))
+        send(cluster, [(0x3F800000,) * 4])
+        cluster.drain()
+        before = cluster.sums_by_pe()
+        self.assertEqual(cluster.flags['refused_load'], 1)
+        cluster.reset()
+        self.assertEqual(set(cluster.flags.values()), {0})
+        self.assertIsNone(cluster.active_slot)
+
+        # Slot 1 must be loaded again before a swap can reach it
+        cluster.beat(3, 1, swap_tdata(1))
+        self.assertEqual(cluster.dropped_packets, 2)
+        cluster.beat(3, 1, load_tdata(0, 1, 0xFF))
+        cluster.beat(3, 1, swap_tdata(1))
+        send(cluster, [(0x3F800000,) * 4])
+        cluster.drain()
+        self.assertEqual(cluster.flags['refused_load'], 0)
+        self.assertEqual(cluster.sums_by_pe(), {key: value * 2 for key, value in before.items()})
+
+    def test_reset_needs_a_drained_array(self):
+        cluster = start(grid(times_imm(0x4000)))
+        send(cluster, [(0x3F800000,) * 4])
+        with self.assertRaises(ModelError):
+            cluster.reset()
+
+    def test_overrun_count_restarts(self):
+        configs = grid()
+        configs[0] = [times_imm(0x3F80 + col) for col in range(8)]
+        cluster = start(configs)
+        send(cluster, [(0x3F800000, 0, 0, 0)] * 7)
+        send(cluster, [(0x3F800000, 0, 0, 0)] * 7)
+        cluster.drain()
+        self.assertEqual(cluster.flags['overrun_count'], 1)
+        cluster.reset()
+        self.assertEqual(cluster.flags['overrun_count'], 0)
+
+
+class StatusLineTest(unittest.TestCase):
+
+    def events(self):
+        configs = grid()
+        configs[0][0] = times_imm(0x4000)
+        events = [('B',) + beat for beat in library_write_beats(0, set_words(configs))]
+        events += [('B', 3, 1, load_tdata(0, 0, 0xFF)), ('B', 3, 1, swap_tdata(0)),
+                   ('B', OPERANDS_LAST, 1, operand_tdata((0x3F800000, 0, 0, 0))),
+                   ('S',), ('B', 3, 1, swap_tdata(7)), ('S',), ('R',), ('S',)]
+        return events
+
+    def test_status_blocks_follow_their_sums(self):
+        lines = expect_lines(run_events(self.events()))
+        self.assertEqual(lines[:4], ['R 0 0 40000000', 'S 0 0 0 0 0', 'S 1 0 0 0 0',
+                                     'S 0 0 0 0 0'])
+        self.assertIn('F bad_packet 0', lines)
+
+    def test_reset_must_follow_a_status_check(self):
+        events = self.events()
+        del events[-3]
+        with self.assertRaises(ModelError):
+            run_events(events)
+
+    def test_stimulus_lines(self):
+        with tempfile.TemporaryDirectory() as folder:
+            path = Path(folder) / 'stim.txt'
+            path.write_text('S\nR\n')
+            self.assertEqual(read_stim(path), [('S',), ('R',)])
+            path.write_text('R 1\n')
+            with self.assertRaises(ModelError):
+                read_stim(path)
 
 
 if __name__ == '__main__':

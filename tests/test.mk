@@ -1,10 +1,10 @@
 # Unit tests, the case files and every testbench run: the project's test command
 
 .PHONY: test test-model test-cases test-fma test-fma-long test-tile test-tile-long test-tile-bad test-bench test-bench-bad \
-  test-bench-lines test-reach-bad
+  test-bench-lines test-reach-bad test-status-lines
 
 test: test-model test-cases test-fma test-tile test-tile-bad test-bench test-bench-bad test-bench-lines \
-  test-reach-bad
+  test-reach-bad test-status-lines
 
 test-model:
 	python3 -m unittest discover -s model -t .
@@ -62,3 +62,16 @@ test-reach-bad:
 	  +test=case +case=reach_uncredited +cases=tests/cases/checks/reach
 	grep -q '^REACH reach_uncredited 2 5 nan 0$$' build/test/reach_bad.log
 	grep -q '^BENCH FAIL' build/test/reach_bad.log
+
+# Faults in the S and R lines and in the status checks they make: every run
+# of the fault set must fail
+test-status-lines:
+	mkdir -p build/test
+	! python3 tests/run_bench.py tests/cases/checks/status_lines/design.json --out build/test/status_lines \
+	  > build/test/status_lines.log 2>&1
+	grep -q '^bench: 0 passed, 5 failed' build/test/status_lines.log
+	cat build/test/status_lines/design/*.log | grep -c \
+	  -e 'case wrong_block: status pair_error is 1, expected 0' \
+	  -e 'case missing_block: an S line without a status block' \
+	  -e 'case extra_block: 2 of 3 status blocks checked' \
+	  -e 'is not a status block: S 0 0 0 1' -e 'takes no argument: R 1' | grep -qx 5

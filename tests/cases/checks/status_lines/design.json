@@ -1,0 +1,91 @@
+{
+  "top": "cgra_cluster",
+  "files": [
+    "rtl/cgra_pkg.sv",
+    "rtl/cgra_clock_gate.sv",
+    "rtl/cgra_cluster.sv",
+    "rtl/cgra_context_slot.sv",
+    "rtl/cgra_context_store.sv",
+    "rtl/cgra_egress.sv",
+    "rtl/cgra_fma.sv",
+    "rtl/cgra_ingress.sv",
+    "rtl/cgra_library.sv",
+    "rtl/cgra_mbist.sv",
+    "rtl/cgra_noc_slice.sv",
+    "rtl/cgra_operand.sv",
+    "rtl/cgra_pe.sv",
+    "rtl/cgra_sequencer.sv",
+    "rtl/cgra_sram_256x64.sv",
+    "rtl/cgra_status.sv",
+    "rtl/cgra_switch.sv",
+    "rtl/cgra_sync.sv",
+    "rtl/cgra_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "noc_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "noc_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "cgra_tb",
+    "files": [
+      "tb/cgra_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=cases +cases=tests/cases/checks/status_lines +play=wrong_block",
+      "+test=cases +cases=tests/cases/checks/status_lines +play=missing_block",
+      "+test=cases +cases=tests/cases/checks/status_lines +play=extra_block",
+      "+test=cases +cases=tests/cases/checks/status_lines +play=block_fields",
+      "+test=cases +cases=tests/cases/checks/status_lines +play=reset_argument"
+    ]
+  },
+  "spec": [
+    "doc/plan.rst",
+    "doc/interface.rst"
+  ],
+  "model": "model/cgra_model.py",
+  "macros": [
+    "fakeram_256x64",
+    "cgra_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/cgra_cluster.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "power_mw",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
