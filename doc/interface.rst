@@ -250,6 +250,13 @@ reduction ends. A PE without an active slot (its tile is outside the mask, or
 no swap has happened since reset) ignores its inputs, sends no valid word and
 issues nothing.
 
+A PE at the array's edge has outputs and inputs without a neighbour: the
+north side of row 0, the south side of row 3, the east side of column 7
+and the west side of column 0. An output there leads nowhere. An input
+there never carries a valid word, apart from the west inputs of column 0,
+which carry the lanes. An output code or operand port that names such an
+input therefore acts as off, or as an operand that never arrives.
+
 Operand A is the selected half of the selected input, with that input's
 valid and last, delayed by ``opa_delay`` steps. Operand B is built the same
 way, or is the immediate, which is always valid and never last. With
@@ -272,7 +279,9 @@ PE has an active slot. The egress reports the column as 7 minus the hop
 count. A reduction that ends while the pending register is still full loses
 its sum: that is an overrun, which sets ``status_overrun`` and raises the
 count. With reductions of at least eight products and ``result_en`` set in
-every PE of a row, no overrun can occur.
+every PE of a row, no overrun can occur. A PE of column 0 has no western
+neighbour, so its pending register is emptied in every step and it never
+overruns.
 
 Sums from one PE leave in the order they were made. Sums from different PEs
 of a row may interleave in any order, which is why each lane carries its

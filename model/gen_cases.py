@@ -1595,7 +1595,8 @@ CASES = (case_full_load, case_half_idle, case_idle, case_context,
 
 def all_cases():
     from model.gen_reach import CASES as REACH_CASES
-    return CASES + REACH_CASES
+    from model.gen_route import CASES as ROUTE_CASES
+    return CASES + REACH_CASES + ROUTE_CASES
 
 
 def generate(out_dir, names=None):

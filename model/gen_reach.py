@@ -7,8 +7,8 @@ import sys
 from fractions import Fraction
 
 from model.cgra_classes import (
-    Accumulate, Issue, Reduction, coverage, fp32_value, reach_lines, run_traced,
-    uncredited)
+    ALIGN_CLASSES, ALIGN_DISTANCES, ALIGN_UPPER_BITS, Accumulate, Issue, Reduction,
+    coverage, fp32_value, reach_lines, run_traced, uncredited)
 from model.cgra_fp import bf16_mul, fp32_add
 from model.cgra_model import (
     EAST, LAST_A, LAST_EITHER, NORTH, PE_COLS, PE_ROWS, SOUTH, SRC_SUM, SRC_WEST,
@@ -482,7 +482,95 @@ def case_reach_send():
     return case
 
 
-CASES = (case_reach_fma, case_reach_resume, case_reach_send)
+# Exponent differences between the accumulator and the product
+
+def product_at(exponent, sign, fraction_a, fraction_b):
+    """Normal BF16 operands whose product has this biased FP32 exponent and sign."""
+    top = ((128 | fraction_a) * (128 | fraction_b)).bit_length() - 15
+    total = exponent + 127 - top
+    a_exp = min(254, total - 1)
+    a16 = sign << 15 | a_exp << 7 | fraction_a
+    b16 = (total - a_exp) << 7 | fraction_b
+    product = bf16_mul(a16, b16)
+    if (product >> 23) & 0xFF != exponent or product >> 31 != sign:
+        raise GeneratorError(f'no product at exponent {exponent} from {a16:04x} {b16:04x}')
+    return a16, b16
+
+
+def alignment_rows(rng, larger, distance, operation):
+    """Four instances of an alignment class, one per PE row: the accumulator's
+    product and then the aligned one. Row 0 puts the smaller addend at exponent
+    1, row 1 the larger at 254, and rows 2 and 3 lie in between. Rows 0 and 2
+    use the sign pattern with a positive accumulator, rows 1 and 3 the other."""
+    differences = {text: value for value, text in ALIGN_DISTANCES.items()}
+    upper_bits = {text: value for value, text in ALIGN_UPPER_BITS.items()}
+    rows = []
+    for row in range(PE_ROWS):
+        if distance in differences:
+            difference = differences[distance]
+        else:
+            low_bits = (0, 29, 1, rng.randint(2, 28))[row]
+            difference = upper_bits[distance] << 5 | low_bits
+        low = (1, 254 - difference, rng.randint(1, 254 - difference),
+               rng.randint(1, 254 - difference))[row]
+        high = low + difference
+        acc_exp, product_exp = (low, high) if larger == 'product' else (high, low)
+        acc_sign = row & 1
+        product_sign = acc_sign ^ (operation == 'subtract')
+        fractions = ((0, 0, 0, 0), (0x7F, 0x7F, 0x7F, 0x7F),
+                     tuple(rng.getrandbits(7) for _ in range(4)),
+                     tuple(rng.getrandbits(7) for _ in range(4)))[row]
+        if row == 1 and operation == 'add' and difference < 8:
+            # Two significands near 2 would overflow at 254, and an infinite
+            # sum shows nothing of the alignment, so the larger addend is 1.0.
+            fractions = (0, 0, 0x7F, 0x7F) if larger == 'acc' else (0x7F, 0x7F, 0, 0)
+        rows.append([product_at(acc_exp, acc_sign, *fractions[:2]),
+                     product_at(product_exp, product_sign, *fractions[2:])])
+    return rows
+
+
+def case_reach_align():
+    case = ReachCase('reach_align', 25, [
+        'Exponent differences between accumulator and product in every PE:',
+        '1, 2, 4, 8, 16, 31, 32, 64 and 128, and 32 or more with two or three',
+        'of bits 5 to 7 set, with the product and with the accumulator the',
+        'larger, of one sign and of opposite signs. Each class is one reduction',
+        'of eight products, whose last two are the accumulator and the aligned',
+        'product. Row 0 puts the smaller addend at exponent 1, row 1 the larger',
+        'at 254, and no sum overflows. The pass is played with negate off and',
+        'then on, so every PE meets each class with both signs of the',
+        'accumulator.'])
+    rng = case.rng
+    rows_of = {f'align_{larger}_larger_{distance}_{operation}':
+               alignment_rows(rng, larger, distance, operation)
+               for larger in ('product', 'acc')
+               for distance in (*ALIGN_DISTANCES.values(), *ALIGN_UPPER_BITS.values())
+               for operation in ('add', 'subtract')}
+    if tuple(rows_of) != ALIGN_CLASSES:
+        raise GeneratorError('reach_align: the classes are not the alignment classes')
+    for name, rows in rows_of.items():
+        for row, products in enumerate(rows):
+            classes = direct_classes(padded(products))
+            if name not in classes or 'overflow' in classes:
+                raise GeneratorError(f'reach_align: row {row} of {name} misses its class '
+                                     f'or overflows')
+
+    for slot, negate in enumerate((False, True)):
+        case.write_set(slot, fma_grid(negate))
+        case.load(slot, slot, 0xFF)
+    for slot in range(2):
+        case.swap(slot, f'swap to slot {slot}, negate {"on" if slot else "off"}')
+        for name, rows in rows_of.items():
+            beats = zip(*(padded(products) for products in rows))
+            case.packet([tuple(a16 << 16 | b16 for a16, b16 in lanes) for lanes in beats],
+                        text=name)
+
+    for row, col in EVERY_PE:
+        case.declare(row, col, *ALIGN_CLASSES)
+    return case
+
+
+CASES = (case_reach_fma, case_reach_resume, case_reach_send, case_reach_align)
 
 
 # Fault case for the bench's count: PE (2,5) declares nan, which no sum credits

@@ -1,10 +1,10 @@
 # Unit tests, the case files and every testbench run: the project's test command
 
 .PHONY: test test-model test-cases test-fma test-fma-long test-tile test-tile-long test-tile-bad test-bench test-bench-bad \
-  test-bench-lines test-reach-bad test-status-lines
+  test-bench-lines test-reach-bad test-status-lines test-route-bad test-route-table
 
 test: test-model test-cases test-fma test-tile test-tile-bad test-bench test-bench-bad test-bench-lines \
-  test-reach-bad test-status-lines
+  test-reach-bad test-status-lines test-route-bad
 
 test-model:
 	python3 -m unittest discover -s model -t .
@@ -62,6 +62,21 @@ test-reach-bad:
 	  +test=case +case=reach_uncredited +cases=tests/cases/checks/reach
 	grep -q '^REACH reach_uncredited 2 5 nan 0$$' build/test/reach_bad.log
 	grep -q '^BENCH FAIL' build/test/reach_bad.log
+
+# A routing class that its set does not prove must be refused by the
+# generator and fail the case
+test-route-bad:
+	python3 -m model.gen_route --check-fault
+	mkdir -p build/test
+	! tools/sim.sh --top cgra_tb --log build/test/route_bad.log -f tb/bench.f \
+	  +test=case +case=route_unproven +cases=tests/cases/checks/route
+	grep -q '^REACH route_unproven 0 0 out_e_0_s0 0$$' build/test/route_bad.log
+	grep -q '^BENCH FAIL' build/test/route_bad.log
+
+# The routing table under every timing choice and source gaps, run by make
+# signoff (about 70 s)
+test-route-table:
+	python3 -m model.gen_route
 
 # Faults in the S and R lines and in the status checks they make: every run
 # of the fault set must fail
