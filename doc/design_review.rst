@@ -11,7 +11,9 @@ before the cluster's clocking was redrawn for release 1.1 added cases 24
 to 31, whose measured figures are those of C22 and T13, signed off in the
 release run of commit ``3250c5f``. Cases 32 to 41 are the holes in the
 tests that sign-off's further mutant and DRC draws of release 1.1 showed,
-each with the tests that release 1.2 added for it. Each row below gives the failing case, its severity, the fix now in the plan and
+each with the tests that release 1.2 added for it. Cases 42 to 46 are the classes of faults that the
+held-out draws of release 1.2 (seeds 103 and 104) and its DRC draws left
+open, each with the tests and runs of release 1.3. Each row below gives the failing case, its severity, the fix now in the plan and
 the Interface document, and the test or run that covers it. Test names are
 bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
 
@@ -346,4 +348,65 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
      - low
      - The window count places each clip exactly or fails, and further
        draws run at both levels (run record on the DRC draws).
+     - ``make drc-windows-faults``; the run record on the DRC draws
+   * - 42
+     - The bench met few values of the routing and operand-select fields per
+       PE and slot, so a configuration bit that turns an output code or an
+       operand port into another survived (tile 104 number 0, a north output
+       that is off sends the west input; cluster 104 number 2, operand B
+       from the west instead of the south).
+     - medium
+     - Tests added. The ``reach_route`` cases credit each value of
+       ``out_n``, ``out_e``, ``out_s``, ``out_w``, ``last_keep``,
+       ``result_en``, ``opa_src``, ``opb_src`` and ``opb_imm`` per PE and
+       slot only where the model shows that every other value would change
+       a checked sum, count or flag. They declare 9,041 of the 9,084 values
+       that the PEs can use. The Interface document names the edge inputs and
+       outputs that have no neighbour.
+     - ``cases`` run; ``make test-route-bad``; ``make test-route-table``
+   * - 43
+     - The FMA's out-of-range test of the alignment was met in no PE with a
+       difference that sets one of bits 5 to 7 alone, so a test that ignores
+       bit 6 of the difference survived in PE (0,1) of every tile (tile 104
+       number 25). Ignoring bit 6 in the product's test survived as well.
+     - medium
+     - Tests added. ``reach_align`` takes every PE through 52 alignment
+       classes (differences of 1, 2, 4, 8, 16, 31, 32, 64 and 128 and the
+       combinations of bits 5 to 7, each way round, add and subtract). The
+       FMA unit bench adds every difference from 0 to 253 to its directed
+       vectors and a stream of alignments to its random run, and counts the
+       same 52 classes in both.
+     - ``cases`` run; ``make test-fma``; ``make test-fma-long``
+   * - 44
+     - The status ports were compared at the end of each case only, and the
+       first error event set the sticky flags, so a later event that no
+       longer raised its flag went unseen (cluster 104 number 105, a load to
+       slot 6 or 7 taken instead of dropped).
+     - medium
+     - Tests added. Case files compare the status in the middle of a case
+       (``S``) and reset the cluster there (``R``). ``drops`` checks every
+       kind of dropped packet and a refused load into each slot on its own,
+       with later sums unchanged, ``pair_errors`` raises each pairing error
+       in each PE alone, and ``overruns`` one overrun in each PE that can
+       overrun, with the count checked after each.
+     - second ``cases`` run; ``make test-status-lines``
+   * - 45
+     - The tile unit bench sent lone slice words into slot 2 only and loaded
+       in the cluster's order only, so six mutants that the tile pin rules
+       expose survived it (tile 103 numbers 3, 14 and 102, tile 104 numbers
+       15, 30 and 90).
+     - low
+     - Tests added. Every pin script sweeps all six slots of all four PEs
+       with mixed and partial loads, lone words and swaps into suspended
+       slots, with products picked so that a lost or changed partial sum
+       shows, and then completes what the sweeps left out in each PE and
+       slot. The Interface document says that a swap to the selected slot
+       changes nothing only with ``ctl_active`` high at both swaps.
+     - ``make test-tile`` (four seeds); ``make test-tile-long`` (forty)
+   * - 46
+     - Sign-off's DRC draws reached 715 of the cluster's 760 windows, and
+       the windows left were not checked.
+     - low
+     - Further seeded draws on C22, counted by the window script over every
+       draw of releases 1.2 and 1.3 (run record on the DRC draws).
      - ``make drc-windows-faults``; the run record on the DRC draws
