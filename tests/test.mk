@@ -1,10 +1,10 @@
 # Unit tests, the case files and every testbench run: the project's test command
 
 .PHONY: test test-model test-cases test-fma test-fma-long test-tile test-tile-long test-tile-bad test-bench test-bench-bad \
-  test-bench-lines test-reach-bad test-status-lines test-route-bad test-route-table
+  test-bench-lines test-reach-bad test-status-lines test-route-bad test-route-table test-bench-runs
 
 test: test-model test-cases test-fma test-tile test-tile-bad test-bench test-bench-bad test-bench-lines \
-  test-reach-bad test-status-lines test-route-bad
+  test-reach-bad test-status-lines test-route-bad test-bench-runs
 
 test-model:
 	python3 -m unittest discover -s model -t .
@@ -90,3 +90,13 @@ test-status-lines:
 	  -e 'case missing_block: an S line without a status block' \
 	  -e 'case extra_block: 2 of 3 status blocks checked' \
 	  -e 'is not a status block: S 0 0 0 1' -e 'takes no argument: R 1' | grep -qx 5
+
+# Sign-off plays the same bench runs at both levels, and a tile file that
+# lacks one must fail
+test-bench-runs:
+	python3 tests/bench_runs.py design.json designs/cgra_tile.json
+	mkdir -p build/test
+	! python3 tests/bench_runs.py design.json tests/cases/checks/bench_runs/cgra_tile.json \
+	  > build/test/bench_runs_bad.log 2>&1
+	grep -q "^FAIL run '+test=cases +play=drops,pair_errors,overruns' of design.json is missing" \
+	  build/test/bench_runs_bad.log
