@@ -68,8 +68,7 @@
       "+test=bist",
       "+test=random",
       "+test=bist +sram_fault",
-      "+test=cases +play=reach_fma,reach_resume,reach_send,reach_align,reach_route_a,reach_route_b,reach_route_c",
-      "+test=cases +play=drops,pair_errors,overruns"
+      "+test=cases +play=reach_fma,reach_resume,reach_send,reach_align,reach_route_a,reach_route_b,reach_route_c,drops,pair_errors,overruns"
     ]
   },
   "spec": [

@@ -98,5 +98,5 @@ test-bench-runs:
 	mkdir -p build/test
 	! python3 tests/bench_runs.py design.json tests/cases/checks/bench_runs/cgra_tile.json \
 	  > build/test/bench_runs_bad.log 2>&1
-	grep -q "^FAIL run '+test=cases +play=drops,pair_errors,overruns' of design.json is missing" \
+	grep -q "^FAIL run '+test=cases +play=reach_fma,reach_resume,reach_send,reach_align,reach_route_a,reach_route_b,reach_route_c,drops,pair_errors,overruns' of design.json is missing" \
 	  build/test/bench_runs_bad.log
