@@ -389,7 +389,7 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
        with later sums unchanged, ``pair_errors`` raises each pairing error
        in each PE alone, and ``overruns`` one overrun in each PE that can
        overrun, with the count checked after each.
-     - second ``cases`` run; ``make test-status-lines``
+     - ``cases`` run; ``make test-status-lines``
    * - 45
      - The tile unit bench sent lone slice words into slot 2 only and loaded
        in the cluster's order only, so six mutants that the tile pin rules
@@ -407,6 +407,7 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
      - Sign-off's DRC draws reached 715 of the cluster's 760 windows, and
        the windows left were not checked.
      - low
-     - Further seeded draws on C22, counted by the window script over every
-       draw of releases 1.2 and 1.3 (run record on the DRC draws).
+     - Further seeded draws on C22, counted by the window script. The 28
+       draws of release 1.3 reached 710 windows, and the 50 left stay
+       listed as a missed target (run record on the DRC draws).
      - ``make drc-windows-faults``; the run record on the DRC draws

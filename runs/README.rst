@@ -70,6 +70,8 @@ C22   cluster  eco, GDS     +73.3 / +45.6             0              +12.6 / +11
 .. _release_5: release_5.rst
 .. _drc_draws: drc_draws.rst
 .. _mutant_draws_2: mutant_draws_2.rst
+.. _mutant_draws_3: mutant_draws_3.rst
+.. _release_6: release_6.rst
 
 T5 and C5 are the first runs with the tile's M6 straps centred (see the
 tile's sign-off record). Overflow is 0 where global routing ends with free
@@ -104,6 +106,10 @@ Release 1.2 keeps T13 and C22 and adds tests. Its records are
 `mutant_draws_2`_ (sign-off's mutant item on the new bench, seeds default
 and 101 to 104), `drc_draws`_ (further DRC draws of both levels, section
 for release 1.2) and `release_5`_ (the release run).
+
+Release 1.3 keeps T13 and C22 and adds tests by fault class. Its records
+are `mutant_draws_3`_ (seeds default and 101 to 106), `drc_draws`_
+(section for release 1.3) and `release_6`_ (the release run).
 
 T6 and C9 were signed off by ``make signoff`` from a clean checkout
 (`release_1`_); earlier whole runs of the cluster are in

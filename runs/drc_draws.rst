@@ -104,3 +104,62 @@ west at the left::
 
 The 45 windows never drawn were not checked. The miss is listed in
 ``signoff/pending`` under a key of the project's own.
+
+Release 1.3
+-----------
+
+Release 1.3 asked again for all 760 windows of the cluster, on C22. The
+clips of release 1.2's draws were not kept, and an earlier session of 1.3
+ran draws 301 to 320 (it counted 749 windows over them and the older draws
+still in its build cache) on a machine that was shut down before it
+landed, so those clips were lost too. The count below therefore holds only
+the draws of this run: the default draw of the release run (commit
+``61d419b``) and seeds 301 to 327, side by side at two threads each, two
+to five at a time beside the release run and the mutant draws, from 09:35
+to 14:19 UTC::
+
+   signoff run signoff/cgra_cluster.toml --only drc --seed 301 -j 2 --out ...
+   python3 scripts/targets/drc_windows.py --all --list FILE cluster DRC_FOLDERS...
+
+Five more draws (328 to 332) were stopped after about ten minutes to free
+the host for the hand-off and the local CI run, and are not counted.
+
+======== ================ ===== ========== ================== ===============
+Level    Seeds            Draws Time each  Stock markers      Windows drawn
+======== ================ ===== ========== ================== ===============
+Cluster  default, 301     28    27 to 40   266,067 to         710 of 760
+         to 327                 min        279,514            (93.4%)
+======== ================ ===== ========== ================== ===============
+
+Every draw passed, with no marker outside the stock classes, and the
+window script placed every clip of every draw on one window. The new
+windows per draw fell from 152 at the first to between 0 and 8 in the
+last ten. The script's ``--all`` check fails with 50 windows never drawn,
+so the target is missed again, and the row stays in ``signoff/pending``.
+The map shows the windows drawn (``#``) and never drawn (``.``), north at
+the top, west at the left::
+
+   ########################################
+   ########################################
+   #####.###########################.######
+   ################.#######.###############
+   ######.##########.############.#########
+   ##########..#######.##############.#####
+   ######.#######..######..############.###
+   #############.###################.######
+   ############################.###########
+   ######..#######.##################.#####
+   ######.#############################.###
+   ##############################..########
+   #####.########.#.######.##########.#####
+   ###########.######.###.##########.######
+   #######.######.#############.###########
+   ######.############.##.#########.##.####
+   ##################.###.####.############
+   ########################################
+   ..######################################
+
+The 50 windows never drawn were not checked. Counting the windows drawn
+only over the draws that a build cache still holds has now lost the work
+of two releases. A list of the windows drawn is kept on its own in a
+later release, so that the count can go on across machines.

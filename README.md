@@ -12,43 +12,39 @@ crosses the cluster with one register in every tile.
 
 ## Status
 
-Release 1.2. Both levels are signed off on the layouts of release 1.1, T13
+Release 1.3. Both levels are signed off on the layouts of release 1.1, T13
 (tile) and C22 (cluster), built from the frozen RTL (commit `03e00b1`).
-Release 1.2 changes no layout. It strengthens the verification: the
-testbench now catches every mutant of sign-off's draws with seeds 101 and
-102 that the cluster's ports can see, and each of the 32 PEs meets every arithmetic
-corner class, a resume across one and two swaps and every direction in
-which it can send a sum, counted by the bench ([tb/README.rst](tb/README.rst)).
-The FMA unit bench adds a random run of 1,146,063 operations against the
-model, a tile unit bench covers the sequences that only the tile's pins
-can see, and the Interface document now defines a memory test started
-beside a load and the tile's own pins. No new test failed on the RTL, so
-no functional ECO was made.
+Release 1.3 changes no layout and no RTL. It adds tests by fault class for
+the survivors of 1.2's held-out mutant draws: every routing and
+operand-select value that a PE can use, in every slot of all 32 PEs (9,041
+of 9,084 declared), every exponent-difference bit of the FMA's alignment
+in both directions and signs, every error event checked on its own with
+status checks and resets inside a case, and a tile unit bench that sends
+lone slice words, partial loads and swaps to every slot and slice
+([tb/README.rst](tb/README.rst)). No new test failed on the RTL, so no
+functional ECO was made.
 
 Sign-off's mutant item passes at both levels with the default seed and
-with seeds 101 to 104, where 1.1's bench failed three of four further
-draws; 103 and 104 were run once on the final bench, as draws it was never
-tuned on ([runs/mutant_draws_2.rst](runs/mutant_draws_2.rst)). Further DRC
-draws reached every window of the tile and 715 of the
-cluster's 760 windows, with no marker outside the stock classes
-([runs/drc_draws.rst](runs/drc_draws.rst)).
+seeds 101 to 104, and with the new held-out seeds 105 and 106, run once
+([runs/mutant_draws_3.rst](runs/mutant_draws_3.rst)). DRC draws of the
+cluster reached 710 of its 760 windows, with no marker outside the stock
+classes ([runs/drc_draws.rst](runs/drc_draws.rst)).
 
-The `--record` run at commit `64635c9` gave SIGNOFF PASS at both levels
-(27 and 29 items), with the same figures in
-[runs/signoff.csv](runs/signoff.csv) as release 1.1, and every own check
-passed. The release run was one uninterrupted `make signoff
-SIGNOFF_ARGS=--release` in a clean clone of commit `5a26649` beside the
-project: it rebuilt both levels from the RTL to GDS with the same final DEF
-and gave SIGNOFF PASS with `--release` on the tile (28 items) and the
-cluster (30 items), `lock` and `record` included, and every own check
-passed, the FMA's random run among them (65 min). `make handoff` (55
-files) and the test of the hand-off's standalone SDCs (every port path
-within 0.001 ps of the project's timing) followed in the same clone. The
-record is
-[runs/release_5.rst](runs/release_5.rst). Release 1.1's release run is
-[runs/release_4.rst](runs/release_4.rst), and release 1.0 (T9 and C14)
-stays buildable from commit `ab0addc`. The tile is 75.33 um square (5,675
-um2) and the cluster 393.93 by 187.11 um (73,708 um2), inside the
+The `--record` run at commit `0a89484` gave SIGNOFF PASS at both levels
+(27 and 29 items) with the figures of release 1.2 in
+[runs/signoff.csv](runs/signoff.csv), and every own check passed. A first
+release run, in a clean clone of `ebf2d6d`, failed sign-off's `design`
+check on the tile: the bench had thirteen runs, and sign-off allows
+twelve. Commit `61d419b` plays the same cases in twelve runs. The release
+run was then one uninterrupted `make signoff SIGNOFF_ARGS=--release` in a
+clean clone of `61d419b` beside the project: it rebuilt both levels from
+the RTL to GDS and gave SIGNOFF PASS with `--release` on the tile (28
+items) and the cluster (30 items), `lock` and `record` included, and
+every own check passed (80 min). `make handoff` and the test of the
+hand-off's standalone SDCs followed in the same clone. The record is
+[runs/release_6.rst](runs/release_6.rst). Release 1.2's release run is
+[runs/release_5.rst](runs/release_5.rst). The tile is 75.33 um square
+(5,675 um2) and the cluster 393.93 by 187.11 um (73,708 um2), inside the
 die-area goals.
 
 [signoff/pending](signoff/pending) holds no item of sign-off's. It lists
@@ -60,32 +56,39 @@ specification's port budgets let a tile input change at the tile's mean
 clock at the earliest, so each tile pads its inputs for its own clock
 spread, and tiles in one column share only the root of the tree, which
 leaves 17 ps of on-chip variation between their pins. The fourth is
-release 1.2's DRC coverage of the cluster (715 of 760 windows):
+the DRC coverage of the cluster (710 of 760 windows in release 1.3):
 each of sign-off's draws takes the windows along the die's edges and about
 70 of the 600 inner ones at random, and a draw of the cluster took about
 half an hour at two threads, so the inner windows that no draw reached
 were not checked.
 
 Known weaknesses. The mutants that survive the final bench are listed with
-their verdicts in [tb/README.rst](tb/README.rst): none of seeds 101 and 102
-is visible at the cluster's ports, and of the 20 survivors of the held-out
-seeds 103 and 104, four are visible at the ports (shown with one-off cases)
-and have no test yet, so as not to tune the bench on those draws. Nine tile mutants show only at the tile's pins; the
-tile unit bench catches four, and the other five act only where the
-Interface document leaves the tile undefined. Survivors marked "No" are
-argued, not proved. The SRAM figures rest on the kit's typical-only view.
+their verdicts in [tb/README.rst](tb/README.rst). None of the default draw
+or of seeds 101 to 104 is visible at the cluster's ports. Of the 21
+survivors of the held-out seeds 105 and 106, cluster 105 number 12 (bit 6
+of tile r0_c0's overrun total stuck at 0) changes the overrun count once
+64 or more overruns wait in one tile, which no bench run reaches. It has
+no test, so as not to tune the bench on a held-out draw, and the one-off
+case that showed the change expected a wrong count on the RTL too. Seven
+held-out survivors have no verdict yet (five tile survivors, cluster 105
+number 93 in one reading and cluster 106 number 96). The cluster's
+held-out survivors were rebuilt from notes, because the reports of those
+draws were lost with the machine that ran them. Survivors marked "No" are
+argued, not proved. The `reach_route` cases leave 43 usable routing values
+undeclared, named in `model/route_sets.txt`. The SRAM figures rest on the
+kit's typical-only view.
 Sign-off's `rtl` check on the tile leaves part of its 12,559 compare
 points to 20,000 random cycles, and how many follows the speed of the
-host: 17 in the three whole runs of 1.0, 18 in the release run of 1.1 and
-in both runs of 1.2, and 79 in a clean-clone release run of commit
-`69e4bb1` on a slower host. The project's own proof of the final tile
+host: 18 in the release run of 1.3, 79 once on a slower host. The
+project's own proof of the final tile
 netlist against the RTL (`make check-equiv-final`) leaves none open. The
 north half of the tile trees lies up to 7 ps behind the south half at SS,
 because its wires hop between M6 and M7 at the supply straps of the north
 margin. The worst hold is +6.6 ps in the tile, and the NoC inputs still
 carry 1,853 hold buffers at the top
 ([runs/cluster_noc_budgets.rst](runs/cluster_noc_budgets.rst)). The
-cluster's DRC is still a sample, as above.
+cluster's DRC is still a sample, as above, and the windows drawn are
+counted only over draws whose clips a build folder still holds.
 
 Records of every run are in [runs/](runs/README.rst).
 
@@ -94,7 +97,8 @@ Records of every run are in [runs/](runs/README.rst).
 Figures at SS (0.63 V, 100 C) unless stated, from the `--record` run of
 release 1.1 (layouts T13 and C22, commit `3250c5f`) and its own checks.
 Release 1.2's `--record` run (commit `64635c9`) and release run (commit
-`5a26649`) gave the same figures on the same layouts.
+`5a26649`) gave the same figures on the same layouts, and so did
+release 1.3's (commits `0a89484` and `61d419b`).
 "Sign-off" is the `signoff` command; "own" is one of the project's scripts
 under `scripts/`.
 
@@ -151,6 +155,24 @@ on their own and the project's own scripts:
 | Sign-off coverage, lines / branches, tile and cluster | passes | passes, recorded | 99.30% / 99.32% and 99.38% / 99.05%, unchanged |
 | Every 1.0 and 1.1 target | met, three 1.1 misses listed | unchanged | unchanged, the three misses still listed |
 
+Release 1.3's targets, from sign-off's mutant and DRC items run on their
+own, the release run and the project's own scripts:
+
+| Figure | 1.2 | 1.3 target | 1.3 |
+|---|---|---|---|
+| Mutant bars, default and seeds 101 to 104, both levels | pass | pass | pass (tile 26, 18; 28, 15; 27, 18; 27, 18; 28, 17. Cluster 29, 19; 26, 19; 27, 17; 27, 19; 30, 18) |
+| Port-visible survivors of seeds 103 and 104 caught | 0 of 4 | 4 of 4 | 4 of 4 |
+| Defined tile-pin survivors of 103 and 104 caught by the tile unit bench | 0 of 6 | 6 of 6 | 6 of 6, with every seed of 1 to 40 |
+| Held-out seeds 105 and 106, both levels | not run | bars met, no port-visible survivor | bars met (tile 28, 18 and 28, 15; cluster 26, 18 and 29, 17); one likely port-visible survivor (cluster 105 number 12, not shown), seven without a verdict (missed) |
+| Routing and operand-select values reached per PE and slot | not counted | every usable value in all 32 PEs | 9,041 of 9,084 (missed, the 43 named) |
+| Exponent-difference bits reached, FMA unit bench and per PE | bit 6 missed | every bit, both directions, both signs | every bit, 52 classes in all 32 PEs and in the FMA unit bench |
+| Error events checked one at a time | sticky flag only | every defined event | every defined event (a PE of column 0 cannot overrun) |
+| Cluster DRC windows drawn at least once, C22 | 715 of 760 | 760 of 760 | 710 of 760 over the 28 draws of 1.3 (missed) |
+| CI time | 827 s | about 20 minutes at most | 916 s locally (real CI of the last landing: 956 s) |
+| Sign-off coverage, lines / branches, tile and cluster | 99.30% / 99.32% and 99.38% / 99.05% | recorded before and after | unchanged to the second decimal |
+| FMA random run against the model | 1,146,063 operations | | 1,194,012, no mismatch |
+| Every 1.0, 1.1 and 1.2 target | met, four own misses listed | unchanged or better | unchanged, the four misses still listed |
+
 The 1.1 DRC figures counted clips by the centres of their layers, which
 could misplace a few; the 1.2 figures place every clip exactly
 (`scripts/targets/drc_windows.py`) and count only the draws of 1.2.
@@ -179,11 +201,14 @@ about 20 s) runs among the project's own checks in `make signoff`, as does
 the fault case of the DRC window count. `.ci/run` adds the sign-off
 command's function checks at both levels, the tile's flow to placement with its
 equivalence check, the early sign-off of both levels and the floorplan and scan
-checks. The CI run of release 1.1's last landing took 815 s. With the
-tests of release 1.2, `.ci/run` passed all 14 steps with an empty home
-folder in 827 s on this project's 15-core host (clean clone of `5a26649`,
-`CI=true`), of which `make test` took 52 s and the function checks with
-mutants 382 s at the cluster and 174 s at the tile.
+checks. The tile unit bench's forty seeds (`make test-tile-long`) and the
+check of the routing table (`make test-route-table`) also run in `make
+signoff`. With the tests of release 1.3, `.ci/run` passed all 14 steps
+with an empty home folder in 916 s on this project's 15-core host (clean
+clone of `61d419b`, `CI=true`, with other simulations beside it), of
+which `make test` took 99 s and the function checks with mutants 413 s
+at the cluster and 201 s at the tile. Release 1.2's took 827 s, and the
+CI run of its last landing 956 s.
 
 ## Building
 
