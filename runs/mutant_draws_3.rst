@@ -116,9 +116,10 @@ document (section "Held-out draws of release 1.3"). In short:
 ======== ====== =========== ========== ========================= ===============
 Level    Seed   Survivors   Tile pins  Visible at the ports      Other
 ======== ====== =========== ========== ========================= ===============
-Tile     105    4           3          none found                1 open (18)
-Tile     106    7           3          none found                4 open (9, 96,
-                                                                 105, 107)
+Tile     105    4           3          none found                1 tile pins,
+                                                                 undefined
+Tile     106    7           4          none found                3 tile pins,
+                                                                 undefined
 Cluster  105    6                      1 likely (12), not shown  4 No, 1 open
                                                                  (93)
 Cluster  106    4                      none found                3 No or
@@ -129,7 +130,13 @@ Cluster  106    4                      none found                3 No or
 The six tile-pin survivors (tile 105 numbers 29, 98 and 112, tile 106
 numbers 21, 92 and 95) fail the tile unit bench with each of its forty
 seeds, played on sign-off's mutated netlist with the mutant selected, so
-the tile unit bench already catches them. Cluster 105 number 12 (bit 6 of
+the tile unit bench already catches them. The five others passed it with
+all forty seeds and were played on the same netlists with one-off pin
+sequences. Four change only invalid words at the tile's pins, which the
+rules leave undefined. Tile 106 number 9 (operand A's stage load of PE
+(0,0) taken as delayed for every delay) holds ``ctl_drained`` low for one
+step after a lone A word with no B, a pairing error, which the tile unit
+bench never makes. Cluster 105 number 12 (bit 6 of
 tile r0_c0's overrun total stuck at 0) changes the overrun count at the
 ports once 64 or more overruns wait in that tile: on a one-off case with
 100 back-to-back packets into tile r0_c0, readings of the mutant gave
@@ -144,6 +151,6 @@ Not done
 
 No test was added for a survivor of seeds 105 and 106, because those
 draws are held out. The survivors marked No are argued, not proved, and
-the cluster's were argued from notes, not from sign-off's report. Five
-tile survivors, one reading of cluster 105 number 93 and cluster 106
-number 96 have no verdict yet (Testbench document).
+the cluster's were argued from notes, not from sign-off's report. One
+reading of cluster 105 number 93 and cluster 106 number 96 have no
+verdict yet (Testbench document).
