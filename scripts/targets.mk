@@ -131,16 +131,18 @@ hold-classes-faults:
 	  && grep -q '^FAIL hold/inputs: no file .*cgra_cluster.odb' $(HOLD_FAULTS_DIR)/cgra_cluster.log \
 	  || { echo "FAIL hold classes: the faults were not reported as expected"; false; }
 
-# Windows that sign-off's drc draws covered together: make drc-windows
+# Windows that sign-off's drc draws covered together, with the windows that
+# earlier draws left in the committed list: make drc-windows
 # DRC_LEVEL=cgra_cluster DRC_FOLDERS="OUT1/drc OUT2/drc ..."
 .PHONY: drc-windows drc-windows-faults
 PYTHON_EXE ?= python3
 DRC_LEVEL ?= cgra_cluster
 DRC_FOLDERS ?= build/signoff/$(DRC_LEVEL)/drc
+DRC_DRAWN ?= runs/drc_windows_$(DRC_LEVEL).txt
 DRC_WINDOWS_CASES := tests/cases/checks/targets/drc_windows
 
 drc-windows:
-	$(PYTHON_EXE) scripts/targets/drc_windows.py --all $(DRC_LEVEL) $(DRC_FOLDERS)
+	$(PYTHON_EXE) scripts/targets/drc_windows.py --all --drawn $(DRC_DRAWN) $(DRC_LEVEL) $(DRC_FOLDERS)
 
 # Clips that place on one window each must pass, and a clip that fits
 # several windows or none must fail
@@ -150,8 +152,16 @@ drc-windows-faults:
 	  || { cat build/targets/drc_windows_good.log; false; }
 	@! $(PYTHON_EXE) scripts/targets/drc_windows.py fault $(DRC_WINDOWS_CASES)/bad > build/targets/drc_windows_bad.log
 	@! $(PYTHON_EXE) scripts/targets/drc_windows.py --all fault $(DRC_WINDOWS_CASES)/good > build/targets/drc_windows_all.log
+	@$(PYTHON_EXE) scripts/targets/drc_windows.py --all --drawn $(DRC_WINDOWS_CASES)/lists/rest.txt fault \
+	  $(DRC_WINDOWS_CASES)/good > build/targets/drc_windows_list.log || { cat build/targets/drc_windows_list.log; false; }
+	@! $(PYTHON_EXE) scripts/targets/drc_windows.py --drawn $(DRC_WINDOWS_CASES)/lists/bad_line.txt fault \
+	  $(DRC_WINDOWS_CASES)/good > build/targets/drc_windows_bad_line.log
+	@! $(PYTHON_EXE) scripts/targets/drc_windows.py --drawn $(DRC_WINDOWS_CASES)/lists/bad_grid.txt fault \
+	  $(DRC_WINDOWS_CASES)/good > build/targets/drc_windows_bad_grid.log
 	@grep -q 'window0.gds: 1 shapes fit columns \[0, 1\] and rows \[0, 1\], not one window' build/targets/drc_windows_bad.log \
 	  && grep -q 'window2.gds: no shapes on the routing layers' build/targets/drc_windows_bad.log \
 	  && grep -q '^FAIL fault: 4 windows never drawn' build/targets/drc_windows_all.log \
+	  && grep -q 'bad_line.txt:4: not a window line' build/targets/drc_windows_bad_line.log \
+	  && grep -q "bad_grid.txt: grid (4, 2) differs from the clips' (3, 2)" build/targets/drc_windows_bad_grid.log \
 	  || { echo "drc_windows.py did not fail as it must"; cat build/targets/drc_windows_*.log; false; }
 	@echo "PASS drc windows: the bad clips failed"
