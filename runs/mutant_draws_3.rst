@@ -120,11 +120,9 @@ Tile     105    4           3          none found                1 tile pins,
                                                                  undefined
 Tile     106    7           4          none found                3 tile pins,
                                                                  undefined
-Cluster  105    6                      1 likely (12), not shown  4 No, 1 open
-                                                                 (93)
-Cluster  106    4                      none found                3 No or
-                                                                 equivalent, 1
-                                                                 not run (96)
+Cluster  105    6                      2 shown (12, 93)          4 No
+Cluster  106    4                      none found                4 No or
+                                                                 equivalent
 ======== ====== =========== ========== ========================= ===============
 
 The six tile-pin survivors (tile 105 numbers 29, 98 and 112, tile 106
@@ -136,21 +134,30 @@ sequences. Four change only invalid words at the tile's pins, which the
 rules leave undefined. Tile 106 number 9 (operand A's stage load of PE
 (0,0) taken as delayed for every delay) holds ``ctl_drained`` low for one
 step after a lone A word with no B, a pairing error, which the tile unit
-bench never makes. Cluster 105 number 12 (bit 6 of
-tile r0_c0's overrun total stuck at 0) changes the overrun count at the
-ports once 64 or more overruns wait in that tile: on a one-off case with
-100 back-to-back packets into tile r0_c0, readings of the mutant gave
-counts of 134, 135 and 169 where the RTL gave 171. The case's own
-expected count (198) did not match the RTL either, because it read the
-count before the backlog had drained, so the mutant was not shown with a
-case that passes on the RTL. It gets no test in this release and is listed
-in the README's known weaknesses.
+bench never makes. Two cluster survivors of seed 105 are
+visible at the ports, each shown with a one-off case that passes on the
+RTL and fails on the mutant. Number 12 (bit 6 of tile r0_c0's overrun
+total stuck at 0) changes the overrun count once 64 or more overruns wait
+in that tile: with 100 back-to-back packets into tile r0_c0 and 400 idle
+cycles to drain the backlog, the RTL gives the expected 198 and the
+readings of the mutant 134, 135, 196 and 226. Number 93 (slot 3 of PE
+(1,4) takes a slice-1 word at every write-back) changes PE (1,4)'s sums
+when slot 3 is swapped out and back while another slot's load passes the
+chain: of 48 one-off cases with 0 to 47 idle cycles between the load and
+the swaps, the mutant fails at exactly 12, 15, 18 and 21 (``c41bca60`` for
+``441bca60`` at 12). No bench run holds 64 overruns in one tile or swaps at
+that phase. Both get no test in this release and are listed in the
+README's known weaknesses. Cluster 106 number 96 (an element condition of
+the memory test) was played in all 48 readings: 42 fail the memory test
+runs, and the six that pass change only the test's length, inside the
+6,000 cycles that the Interface document allows.
 
 Not done
 --------
 
 No test was added for a survivor of seeds 105 and 106, because those
-draws are held out. The survivors marked No are argued, not proved, and
-the cluster's were argued from notes, not from sign-off's report. One
-reading of cluster 105 number 93 and cluster 106 number 96 have no
-verdict yet (Testbench document).
+draws are held out, so the held-out target of no port-visible survivor is
+missed with two (cluster 105 numbers 12 and 93). The survivors marked No
+are argued, not proved, and the cluster's were argued from notes, not from
+sign-off's report. The cluster's readings and one-off cases ran on the
+bench built with Verilator from a start of zeros, not in sign-off.

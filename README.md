@@ -65,14 +65,16 @@ were not checked.
 Known weaknesses. The mutants that survive the final bench are listed with
 their verdicts in [tb/README.rst](tb/README.rst). None of the default draw
 or of seeds 101 to 104 is visible at the cluster's ports. Of the 21
-survivors of the held-out seeds 105 and 106, cluster 105 number 12 (bit 6
-of tile r0_c0's overrun total stuck at 0) changes the overrun count once
-64 or more overruns wait in one tile, which no bench run reaches. It has
-no test, so as not to tune the bench on a held-out draw, and the one-off
-case that showed the change expected a wrong count on the RTL too. Two
-held-out survivors have no verdict yet (cluster 105 number 93 in one
-reading and cluster 106 number 96), and the tile unit bench misses tile
-106 number 9, which shows at `ctl_drained` only after a pairing error. The cluster's
+survivors of the held-out seeds 105 and 106, two are visible at the
+cluster's ports, each shown with a one-off case that passes on the RTL and
+fails on the mutant. Cluster 105 number 12 (bit 6 of tile r0_c0's overrun
+total stuck at 0) changes the overrun count once 64 or more overruns wait
+in one tile, and cluster 105 number 93 (slot 3 of PE (1,4) takes a slice-1
+word at every write-back) changes that PE's sums when its slot is swapped
+out and back while another slot's load passes the chain at one of four
+phases. No bench run reaches either state. Neither has a test, so as not
+to tune the bench on a held-out draw. The tile unit bench misses tile 106
+number 9, which shows at `ctl_drained` only after a pairing error. The cluster's
 held-out survivors were rebuilt from notes, because the reports of those
 draws were lost with the machine that ran them. Survivors marked "No" are
 argued, not proved. The `reach_route` cases leave 43 usable routing values
@@ -164,7 +166,7 @@ own, the release run and the project's own scripts:
 | Mutant bars, default and seeds 101 to 104, both levels | pass | pass | pass (tile 26, 18; 28, 15; 27, 18; 27, 18; 28, 17. Cluster 29, 19; 26, 19; 27, 17; 27, 19; 30, 18) |
 | Port-visible survivors of seeds 103 and 104 caught | 0 of 4 | 4 of 4 | 4 of 4 |
 | Defined tile-pin survivors of 103 and 104 caught by the tile unit bench | 0 of 6 | 6 of 6 | 6 of 6, with every seed of 1 to 40 |
-| Held-out seeds 105 and 106, both levels | not run | bars met, no port-visible survivor | bars met (tile 28, 18 and 28, 15; cluster 26, 18 and 29, 17); one likely port-visible survivor (cluster 105 number 12, not shown), two without a verdict (missed) |
+| Held-out seeds 105 and 106, both levels | not run | bars met, no port-visible survivor | bars met (tile 28, 18 and 28, 15; cluster 26, 18 and 29, 17); two port-visible survivors, cluster 105 numbers 12 and 93, each shown with a one-off case (missed) |
 | Routing and operand-select values reached per PE and slot | not counted | every usable value in all 32 PEs | 9,041 of 9,084 (missed, the 43 named) |
 | Exponent-difference bits reached, FMA unit bench and per PE | bit 6 missed | every bit, both directions, both signs | every bit, 52 classes in all 32 PEs and in the FMA unit bench |
 | Error events checked one at a time | sticky flag only | every defined event | every defined event (a PE of column 0 cannot overrun) |
