@@ -360,8 +360,8 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
        ``out_n``, ``out_e``, ``out_s``, ``out_w``, ``last_keep``,
        ``result_en``, ``opa_src``, ``opb_src`` and ``opb_imm`` per PE and
        slot only where the model shows that every other value would change
-       a checked sum, count or flag. They declare 9,041 of the 9,084 values
-       that the PEs can use. The Interface document names the edge inputs and
+       a checked sum, count or flag. They declare all 9,084 values that the
+       PEs can use. The Interface document names the edge inputs and
        outputs that have no neighbour.
      - ``cases`` run; ``make test-route-bad``; ``make test-route-table``
    * - 43

@@ -8,8 +8,8 @@ import sys
 from pathlib import Path
 
 from model.cgra_classes import (
-    OUT_FIELDS, PORT_NAMES, coverage, input_usable, out_meaning, reach_lines, route_class,
-    route_values, run_traced)
+    OUT_FIELDS, PORT_NAMES, coverage, input_usable, out_meaning, parse_route_class, reach_lines,
+    route_class, route_values, run_traced)
 from model.cgra_model import (
     EAST, LAST_A, NORTH, PE_COLS, PE_ROWS, SET_WORDS, SOUTH, SRC_NORTH, SRC_SOUTH, SRC_SUM,
     SRC_WEST, WEST, ModelError, PeConfig, expect_lines, operand_tdata, set_words)
@@ -100,9 +100,34 @@ def row_layout(observe, tested_rows):
 LAYOUTS = (column_layout(NORTH), column_layout(SOUTH), column_layout(EAST),
            row_layout(WEST, (1, 3)), row_layout(WEST, (0, 2)),
            row_layout(EAST, (1, 3)), row_layout(EAST, (0, 2)))
+STEPS = ((-1, 0), (0, 1), (1, 0), (0, -1))
 
 
-def draw_grid(rng, open_values, layout, parity=None):
+def aimed_layout(layout, watchers):
+    """The layout with some PEs turned to observe a given side."""
+    def aimed(row, col):
+        observe, support = layout(row, col)
+        return watchers.get((row, col), observe), support
+    return aimed
+
+
+def aim_watchers(names):
+    """The side that each neighbour must observe to see the open output
+    classes of one slot, one class per output, skipping a neighbour that
+    another class has already turned to another side."""
+    watchers = {}
+    for (row, col), values in sorted(names.items()):
+        for name in sorted(values):
+            field_name = parse_route_class(name)[0]
+            if field_name not in OUT_FIELDS and not field_name.startswith('last_keep_'):
+                continue
+            port = PORT_NAMES.index(field_name[-1])
+            neighbour = (row + STEPS[port][0], col + STEPS[port][1])
+            watchers.setdefault(neighbour, (port + 2) % 4)
+    return watchers
+
+
+def draw_grid(rng, open_values, layout, parity=None, aimed=False):
     immediates = iter(distinct_halves(rng, len(EVERY_PE)))
     plans = {(row, col): layout(row, col) for row, col in EVERY_PE}
     grid = [[None] * PE_COLS for _ in range(PE_ROWS)]
@@ -130,7 +155,7 @@ def draw_grid(rng, open_values, layout, parity=None):
             entry.update(opb_port=b_value[0], opb_upper=b_value[1])
         entry.update(support)
         for tested in range(4):
-            d_row, d_col = ((-1, 0), (0, 1), (1, 0), (0, -1))[tested]
+            d_row, d_col = STEPS[tested]
             neighbour = (row + d_row, col + d_col)
             if neighbour not in plans or plans[neighbour][0] != (tested + 2) % 4:
                 continue
@@ -139,6 +164,9 @@ def draw_grid(rng, open_values, layout, parity=None):
                      if field_name == name]
             open_codes = {value for field_name, value in wanted if field_name == name}
             keep_name = f'last_keep_{PORT_NAMES[tested]}'
+            if aimed and open_codes:
+                entry[name] = rng.choice(sorted(open_codes))
+                continue
             if parity is None:
                 entry[name] = pick(rng, codes, open_codes, 0.95)
                 # A cleared last bit hides the other codes from the neighbour, so it
@@ -185,6 +213,22 @@ def credited_by(slot, words, lanes, names, contexts):
         return set()
     cluster.prove_routes(declared)
     return set(coverage(cluster)) & set(declared)
+
+
+def steady_credits(slot, words, lanes, found, contexts):
+    """Those of the classes found that one segment from reset also credits
+    under every timing choice and with source gaps."""
+    trial = Case('trial', 0, [], jitter=False)
+    segment(trial, SETS[0], slot, words, lanes, None)
+    try:
+        found = found & robust_credits(trial.events, sorted(found), contexts)
+        for seed in JITTER_SEEDS:
+            cluster = run_traced(jittered(trial.events, seed), contexts)
+            cluster.prove_routes(sorted(found))
+            found &= set(coverage(cluster))
+    except ModelError:
+        return set()
+    return found
 
 
 def robust_credits(events, declared, contexts):
@@ -273,9 +317,14 @@ def settle(name, seed, slots, segments):
     return missed[name]
 
 
-def search(name, seed, slots, added, candidates=CANDIDATES, layouts=None):
+def slot_names(open_classes, slot):
+    return {(row, col): open_classes.get((row, col, slot), set()) for row, col in EVERY_PE}
+
+
+def search(name, seed, slots, added, candidates=CANDIDATES, layouts=None, aim=False):
     """More segments for the table, each the best of a few drawn sets by the
-    number of classes it credits that the case does not credit yet."""
+    number of classes it credits that the case does not credit yet. With aim,
+    the neighbours of the open outputs observe them in every drawn set."""
     table, missed = read_table()
     segments = table.get(name, [])
     contexts = read_num_contexts()
@@ -283,23 +332,39 @@ def search(name, seed, slots, added, candidates=CANDIDATES, layouts=None):
     pending = missed.get(name, ()) if segments else usable_classes(slots)
     for row, col, class_name in pending:
         open_classes.setdefault((row, col, int(class_name.rpartition('_s')[2])), set()).add(class_name)
-    rng = random.Random(f'{seed}-{len(segments)}')
+    rng = random.Random(f'{seed}-{"aim-" if aim else ""}{len(segments)}')
     layouts = layouts or LAYOUTS
 
     for count in range(len(segments), len(segments) + added):
-        slot = slots[count % len(slots)]
-        names = {(row, col): open_classes.get((row, col, slot), set()) for row, col in EVERY_PE}
+        # An aimed segment that credits nothing is drawn again for the same
+        # slot, because the next load must not go to the active slot
+        slot = slots[(len(segments) if aim else count) % len(slots)]
+        names = slot_names(open_classes, slot)
         wanted = {(row, col): {(field_name, value) for field_name, value in route_values(row, col)
                                if route_class(field_name, value, slot) in names[(row, col)]}
                   for row, col in EVERY_PE}
+        watchers = aim_watchers(names) if aim else {}
+        if aim and not watchers:
+            if not any(aim_watchers(slot_names(open_classes, other)) for other in slots):
+                break
+
+            # Only the other slot has open outputs left, so this slot takes
+            # the set of its last segment again
+            segments.append(segments[-len(slots)])
+            print(f'{name}: segment {len(segments)}, slot {slot}, a repeated set',
+                  file=sys.stderr)
+            continue
         best = None
         for index in range(candidates):
-            grid = draw_grid(rng, wanted, layouts[(count + index) % len(layouts)],
-                             MODES[index % len(MODES)])
+            layout = layouts[(count + index) % len(layouts)]
+            grid = draw_grid(rng, wanted, aimed_layout(layout, watchers) if aim else layout,
+                             MODES[index % len(MODES)], aim)
             lanes = [tuple(high << 16 | low for high, low in zip(
                 distinct_halves(rng, PE_ROWS), distinct_halves(rng, PE_ROWS)))
                 for _ in range(2)]
             found = credited_by(slot, set_words(grid), lanes, names, contexts)
+            if aim and found and (best is None or len(found) > len(best[0])):
+                found = steady_credits(slot, set_words(grid), lanes, found, contexts)
             if best is None or len(found) > len(best[0]):
                 best = (found, grid, lanes)
         found, grid, lanes = best
@@ -406,6 +471,8 @@ def main(argv=None):
     parser.add_argument('--search', type=int, metavar='SEGMENTS', default=0,
                         help='segments to add to each case (default: check the table)')
     parser.add_argument('--candidates', type=int, default=CANDIDATES)
+    parser.add_argument('--aim', action='store_true',
+                        help='turn the neighbours of the open outputs to observe them')
     parser.add_argument('--table', type=Path, help='another table to work on')
     parser.add_argument('--fault', action='store_true', help='write the fault case')
     parser.add_argument('--check-fault', action='store_true',
@@ -421,7 +488,7 @@ def main(argv=None):
         if args.names and name not in args.names:
             continue
         if args.search:
-            search(name, seed, slots, args.search, args.candidates)
+            search(name, seed, slots, args.search, args.candidates, aim=args.aim)
             continue
 
         # Without a search, the table's missed classes must be exactly those

@@ -16,8 +16,8 @@ Release 1.3. Both levels are signed off on the layouts of release 1.1, T13
 (tile) and C22 (cluster), built from the frozen RTL (commit `03e00b1`).
 Release 1.3 changes no layout and no RTL. It adds tests by fault class for
 the survivors of 1.2's held-out mutant draws: every routing and
-operand-select value that a PE can use, in every slot of all 32 PEs (9,041
-of 9,084 declared), every exponent-difference bit of the FMA's alignment
+operand-select value that a PE can use, in every slot of all 32 PEs (all
+9,084 declared), every exponent-difference bit of the FMA's alignment
 in both directions and signs, every error event checked on its own with
 status checks and resets inside a case, and a tile unit bench that sends
 lone slice words, partial loads and swaps to every slot and slice
@@ -77,9 +77,9 @@ to tune the bench on a held-out draw. The tile unit bench misses tile 106
 number 9, which shows at `ctl_drained` only after a pairing error. The cluster's
 held-out survivors were rebuilt from notes, because the reports of those
 draws were lost with the machine that ran them. Survivors marked "No" are
-argued, not proved. The `reach_route` cases leave 43 usable routing values
-undeclared, named in `model/route_sets.txt`. The SRAM figures rest on the
-kit's typical-only view.
+argued, not proved. The 20 segments that declared the last 43 routing
+values were not sampled by the whole-model check of the credit rule. The
+SRAM figures rest on the kit's typical-only view.
 Sign-off's `rtl` check on the tile leaves part of its 12,559 compare
 points to 20,000 random cycles, and how many follows the speed of the
 host: 18 in the release run of 1.3, 79 once on a slower host. The
@@ -167,7 +167,7 @@ own, the release run and the project's own scripts:
 | Port-visible survivors of seeds 103 and 104 caught | 0 of 4 | 4 of 4 | 4 of 4 |
 | Defined tile-pin survivors of 103 and 104 caught by the tile unit bench | 0 of 6 | 6 of 6 | 6 of 6, with every seed of 1 to 40 |
 | Held-out seeds 105 and 106, both levels | not run | bars met, no port-visible survivor | bars met (tile 28, 18 and 28, 15; cluster 26, 18 and 29, 17); two port-visible survivors, cluster 105 numbers 12 and 93, each shown with a one-off case (missed) |
-| Routing and operand-select values reached per PE and slot | not counted | every usable value in all 32 PEs | 9,041 of 9,084 (missed, the 43 named) |
+| Routing and operand-select values reached per PE and slot | not counted | every usable value in all 32 PEs | 9,084 of 9,084 |
 | Exponent-difference bits reached, FMA unit bench and per PE | bit 6 missed | every bit, both directions, both signs | every bit, 52 classes in all 32 PEs and in the FMA unit bench |
 | Error events checked one at a time | sticky flag only | every defined event | every defined event (a PE of column 0 cannot overrun) |
 | Cluster DRC windows drawn at least once, C22 | 715 of 760 | 760 of 760 | 710 of 760 over the 28 draws of 1.3 (missed) |
