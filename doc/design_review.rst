@@ -258,7 +258,7 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
        row 0's NoC inputs from the tile to the top's north margin, next to
        the thin ``noc_in`` setup.
      - low
-     - The tile's NoC tree is built by hand with one gate level and one
+     - The tile's NoC tree is built explicitly with one gate level and one
        leaf level, which cuts the tile's NoC latency at FF from 70 to 43 ps
        and with it the hold that the top pads on every NoC input.
      - Flat timing at SS on ``noc_in``; the hold-class script's NoC class
@@ -407,7 +407,8 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
      - Sign-off's DRC draws reached 715 of the cluster's 760 windows, and
        the windows left were not checked.
      - low
-     - Further seeded draws on C22, counted by the window script. The 28
-       draws of release 1.3 reached 710 windows, and the 50 left stay
-       listed as a missed target (run record on the DRC draws).
+     - Further seeded draws on C22, counted by the window script, which
+       also keeps the windows drawn in a committed list. The 49 draws of
+       release 1.3 reached all 760 windows, with no marker outside the
+       stock classes (run record on the DRC draws).
      - ``make drc-windows-faults``; the run record on the DRC draws

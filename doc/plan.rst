@@ -188,7 +188,7 @@ the west edge, and the tree builder makes the tree of the top's own
 registers, with the SRAMs on its leaf nets. Inside each tile the PE and
 register-group gates follow the tile's own tree.
 
-The tiles get one tree for each clock, built by hand with the same shape
+The tiles get one tree for each clock, built explicitly with the same shape
 for ``clk`` and ``noc_clk``:
 
 =========== ============================= ====================================

@@ -72,6 +72,7 @@ C22   cluster  eco, GDS     +73.3 / +45.6             0              +12.6 / +11
 .. _mutant_draws_2: mutant_draws_2.rst
 .. _mutant_draws_3: mutant_draws_3.rst
 .. _release_6: release_6.rst
+.. _release_7: release_7.rst
 
 T5 and C5 are the first runs with the tile's M6 straps centred (see the
 tile's sign-off record). Overflow is 0 where global routing ends with free
@@ -94,7 +95,7 @@ C14 are the layouts of release 1.0 (`release_2`_). The release run rebuilt
 them unchanged from a clean clone and signed them off with ``--release``
 (`release_3`_).
 
-T10 to T14 and C15 to C22 build the tile trees of release 1.1 by hand
+T10 to T14 and C15 to C22 build the tile trees of release 1.1 explicitly
 (`cluster_matched_tree`_). C15's NoC hold at FF is that of the flow's final
 report before the budgets were read again on the SPEF. C18 (T11 under C17's
 trees) failed the flat ``noc_in`` setup by 1.6 ps and C21 (the trees one
@@ -109,7 +110,10 @@ for release 1.2) and `release_5`_ (the release run).
 
 Release 1.3 keeps T13 and C22 and adds tests by fault class. Its records
 are `mutant_draws_3`_ (seeds default and 101 to 106), `drc_draws`_
-(section for release 1.3) and `release_6`_ (the release run).
+(section for release 1.3, with the further draws that reached every
+window), `release_6`_ (the release run of ``61d419b``) and `release_7`_ (the
+release run of ``d5cda0f``, on the final bench). ``drc_windows_cgra_cluster.txt``
+lists the cluster's windows drawn, written by ``scripts/targets/drc_windows.py``.
 
 T6 and C9 were signed off by ``make signoff`` from a clean checkout
 (`release_1`_); earlier whole runs of the cluster are in

@@ -2,7 +2,7 @@ Cluster tree: tile gates beside their tiles (not kept)
 ======================================================
 
 To bring the tile pins together, the eight gates were moved beside their
-tiles' clock pins and fed by a tree built by hand: a root at the core tree's
+tiles' clock pins and fed by a tree built explicitly: a root at the core tree's
 root, one buffer for each row of tiles and one for each pair of gates. Buffers
 ahead of whichever root was early then balanced the tiles' registers (pin plus
 the tile's own 216 ps) against the top's mean. On placement estimates the

@@ -4,7 +4,7 @@ Cluster tile trees matched by construction
 In release 1.0 (C14) the eight tile gates stood together in the west strip
 and each drove its tile's ``clk`` pin over a net of its own, 20 to 330 um
 long, balanced afterwards by delay buffers on the routed database. Runs C15
-to C22 replace that with a tree of each clock built by hand, the same cells
+to C22 replace that with a tree of each clock built explicitly, the same cells
 and wire lengths on every branch, and tile runs T10 to T15 move the tile's
 clock pins to the middle of its west edge and set its hold split. C22 and
 T13 are the layouts of release 1.1, signed off in its release run
@@ -55,8 +55,8 @@ Run    Change                                           Spread   Spread   Row / 
                                                         SS (ps)  FF (ps)  FF (ps)     buffers
 ====== ================================================ ======== ======== =========== ===========
 C14    Release 1.0                                      10.5     19.0     29.1 / 19.6 2,883
-C15    Trees by hand, default routing rule              14.0     11.6     (1)         5,518
-C16    Double width and spacing, tile NoC tree by hand  10.4     9.1      8.2 / 26.0  3,940
+C15    Trees built explicitly, default routing rule     14.0     11.6     (1)         5,518
+C16    Double width and spacing, explicit tile NoC tree 10.4     9.1      8.2 / 26.0  3,940
 C17    Tree nets on M5 to M7 only                       9.0      8.1      10.6 / 25.0 3,952
 C19    NoC port beside its root                         13.4     11.0     8.2 / 27.4  3,235
 C20    Double spacing only                              9.8      8.4      11.9 / 24.8 3,274
@@ -90,7 +90,7 @@ Tile side
 ---------
 
 T10 moves both clock pins to the middle of the west edge. T11 builds the
-NoC tree by hand as the slice's clock gate and one leaf buffer for each
+NoC tree explicitly as the slice's clock gate and one leaf buffer for each
 quarter of the NoC column (43 ps at FF, 70 ps with the tree builder's five
 levels), and takes inputs 10 ps after the receiving tile's mean clock,
 which gave 526 hold buffers, 303 of them on neighbour inputs. T12 tried
@@ -107,7 +107,7 @@ failed two checks of sign-off's own:
 
 The specification's port budgets let a tile input change at the tile's
 mean clock at the earliest, so 10 ps later is outside them, and the
-hand-built nets were named like the cells that drive them, which the
+explicitly built nets were named like the cells that drive them, which the
 netlist reader refuses. T13 takes inputs from the mean clock on and names
 the nets with ``_net``. The sender's 30 ps then cover neighbouring pins up
 to 30 ps apart, and they come to 22.2 ps. The tile needs 964 hold buffers,

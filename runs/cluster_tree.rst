@@ -26,7 +26,7 @@ The cluster's tree step now works in four parts:
    (top mean less the tile's mean latency from its final report, less the
    delay from the tap to the tile pins). A repeater stands half way between
    each gate and its tile.
-#. The NoC tree is built by hand: a buffer at the port, one for each half of
+#. The NoC tree is built explicitly: a buffer at the port, one for each half of
    the array and one beside each tile pin.
 
 Hold repair needed its buffer limit raised (``-max_buffer_percent 100``),

@@ -161,5 +161,55 @@ the top, west at the left::
 
 The 50 windows never drawn were not checked. Counting the windows drawn
 only over the draws that a build cache still holds has now lost the work
-of two releases. A list of the windows drawn is kept on its own in a
-later release, so that the count can go on across machines.
+of two releases, so a list of the windows drawn is now kept on its own
+(next section).
+
+Release 1.3, further draws
+--------------------------
+
+The clips of the 28 draws above were still on the host, so the count went
+on from them. The windows they reached were first written to
+``runs/drc_windows_cgra_cluster.txt`` (``drc_windows.py --list``), so that
+the count no longer rests on a build folder, and every later count adds
+that list with ``--drawn``.
+
+Seeds 328 to 371 then ran on C22 with the same command, three to seven
+side by side at two threads each, from 15:24 to 18:11 UTC, beside the
+bench work, the mutant draws and the release run. A draw cuts all of its
+152 clips in its first two to three minutes, before the deck runs. Each
+draw's clips were therefore placed by the window script as soon as the
+deck started, and the draw ran on only if they held windows that no
+finished or running draw held, at least a tenth of the windows still open
+(from five at the start down to one). Otherwise the draw was stopped after
+about three minutes and is not counted. In the first check the two header
+lines of the window list counted as windows, so seed 328 ran with 6 new
+windows against a threshold of 5.
+
+========= ========================================== ===== ============ ================== ===========
+Draws     Seeds                                      Count Time each    Stock markers      New windows
+========= ========================================== ===== ============ ================== ===========
+Run to    328, 329, 332 to 334, 336 to 339, 341 to   21    33 to 40     267,609 to         50
+the end   347, 349, 350, 352, 354, 367                     min          275,087
+Stopped   330, 331, 335, 340, 348, 351, 353, 355 to  23    about 3 min  not run            none
+          366, 368 to 371
+========= ========================================== ===== ============ ================== ===========
+
+Every draw that ran to the end passed, with no marker outside the stock
+classes, and the window script placed every clip of every draw on one
+window. The draws added 6, 4, 7, 4, 5, 2, 2, 3, 3, 1, 1, 1, 1, 3, 1, 1, 1,
+1, 1, 1 and 1 windows in seed order. The default draw of the second release
+run (commit ``d5cda0f``) added none. Together with the list::
+
+   python3 scripts/targets/drc_windows.py --all --drawn runs/drc_windows_cgra_cluster.txt \
+     --list LIST --note "..." cgra_cluster DRC_FOLDERS...
+
+   cgra_cluster: die 393.930 x 187.110 um, 40 x 19 windows, 760 of 760 drawn (100.0%)
+   PASS cgra_cluster: every clip placed on one window, every window drawn
+
+Every one of the cluster's 760 windows has now been checked by at least
+one draw of sign-off's ``drc`` on C22, over the 49 draws of release 1.3
+(the default draw counted once), and the
+``targets:drc-windows:cluster`` row has left ``signoff/pending``. The
+committed list holds all 760 windows and names the draws behind it. The
+last windows to come were the die's corner (0,0) and the inner windows
+(6,8) and (34,9).

@@ -88,7 +88,7 @@ Cluster 102 number 6 in the waves
 
 Release 1.1 found that this mutant (PE (2,3)'s operand A busy left out of
 the PE's drained flag) loses the sum with A delayed 3 steps but passes with
-a delay of 2, one cycle late. We applied the mutation by hand to PE (2,3)
+a delay of 2, one cycle late. We applied the mutation to PE (2,3)
 in a copy of the RTL and traced both cases in Verilator, with B the
 immediate and PE (2,3) forwarding east. Cycles are the bench's counter.
 

@@ -152,6 +152,42 @@ the memory test) was played in all 48 readings: 42 fail the memory test
 runs, and the six that pass change only the test's length, inside the
 6,000 cycles that the Interface document allows.
 
+Draws on the final bench
+------------------------
+
+Commit ``d5cda0f`` then added 20 segments to the ``reach_route`` cases,
+which declare the last 43 routing values, so the bench changed again. The
+draws with seeds 101 to 104 ran once more at both levels on that commit,
+two side by side at two threads each, beside the release run and DRC
+draws, with the same commands. The default draws are those of the release
+run of ``d5cda0f`` (run record "Release 1.3, release run"). Seeds 105 and
+106 were not run again.
+
+======== ======= ============== ============== ======= ==========
+Level    Seed    ``61d419b``    ``d5cda0f``    Item    Wall time
+                 (all, ctrl)    (all, ctrl)
+======== ======= ============== ============== ======= ==========
+Tile     default 26, 18         26, 18         pass    38 min 30 s
+Tile     101     28, 15         28, 15         pass    5 min 17 s
+Tile     102     27, 18         27, 18         pass    5 min 8 s
+Tile     103     27, 18         26, 18         pass    6 min 39 s
+Tile     104     28, 17         28, 17         pass    5 min 46 s
+Cluster  default 29, 19         29, 19         pass    36 min 42 s
+Cluster  101     26, 19         26, 19         pass    19 min 56 s
+Cluster  102     27, 17         27, 17         pass    21 min 4 s
+Cluster  103     27, 19         27, 19         pass    17 min 3 s
+Cluster  104     30, 18         30, 18         pass    16 min 47 s
+======== ======= ============== ============== ======= ==========
+
+Every draw but one gave the same counts and the same survivors as on
+``61d419b``. Tile 103 gave 26 of 30 where it gave 27: its number 9
+(bit 7 of ``big_exp`` inverted in ``big_exp + 2`` of PE (1,0)'s FMA), which
+sign-off proved equivalent in the earlier draw in 12 s, now counts as a
+survivor. Its proof log in this draw ends before a result, on a host that
+ran 17 to 20 jobs on 15 cores at the time, while the earlier log ends with
+the networks equivalent. The cause was not traced further, and the
+earlier draw's proof is taken as its verdict. The bar of 26 is still met.
+
 Not done
 --------
 

@@ -26,23 +26,28 @@ functional ECO was made.
 
 Sign-off's mutant item passes at both levels with the default seed and
 seeds 101 to 104, and with the new held-out seeds 105 and 106, run once
+and again with seeds 101 to 104 on the final bench
 ([runs/mutant_draws_3.rst](runs/mutant_draws_3.rst)). DRC draws of the
-cluster reached 710 of its 760 windows, with no marker outside the stock
-classes ([runs/drc_draws.rst](runs/drc_draws.rst)).
+cluster reached all of its 760 windows, with no marker outside the stock
+classes, and the windows drawn are kept in a committed list
+([runs/drc_draws.rst](runs/drc_draws.rst)).
 
 The `--record` run at commit `0a89484` gave SIGNOFF PASS at both levels
 (27 and 29 items) with the figures of release 1.2 in
 [runs/signoff.csv](runs/signoff.csv), and every own check passed. A first
 release run, in a clean clone of `ebf2d6d`, failed sign-off's `design`
 check on the tile: the bench had thirteen runs, and sign-off allows
-twelve. Commit `61d419b` plays the same cases in twelve runs. The release
-run was then one uninterrupted `make signoff SIGNOFF_ARGS=--release` in a
-clean clone of `61d419b` beside the project: it rebuilt both levels from
-the RTL to GDS and gave SIGNOFF PASS with `--release` on the tile (28
-items) and the cluster (30 items), `lock` and `record` included, and
-every own check passed (80 min). `make handoff` and the test of the
-hand-off's standalone SDCs followed in the same clone. The record is
-[runs/release_6.rst](runs/release_6.rst). Release 1.2's release run is
+twelve. Commit `61d419b` plays the same cases in twelve runs, and its
+release run passed ([runs/release_6.rst](runs/release_6.rst)). Commit
+`d5cda0f` then completed the routing cases, so the release run was made
+again on that final bench: one uninterrupted `make signoff
+SIGNOFF_ARGS=--release` in a clean clone of `d5cda0f` beside the project.
+It rebuilt both levels from the RTL to GDS and gave SIGNOFF PASS with
+`--release` on the tile (28 items) and the cluster (30 items), `lock` and
+`record` included, and every own check passed (98 min). `make handoff`
+and the test of the hand-off's standalone SDCs followed in the same
+clone. The record is [runs/release_7.rst](runs/release_7.rst). Release
+1.2's release run is
 [runs/release_5.rst](runs/release_5.rst). The tile is 75.33 um square
 (5,675 um2) and the cluster 393.93 by 187.11 um (73,708 um2), inside the
 die-area goals.
@@ -56,11 +61,9 @@ specification's port budgets let a tile input change at the tile's mean
 clock at the earliest, so each tile pads its inputs for its own clock
 spread, and tiles in one column share only the root of the tree, which
 leaves 17 ps of on-chip variation between their pins. The fourth is
-the DRC coverage of the cluster (710 of 760 windows in release 1.3):
-each of sign-off's draws takes the windows along the die's edges and about
-70 of the 600 inner ones at random, and a draw of the cluster took about
-half an hour at two threads, so the inner windows that no draw reached
-were not checked.
+release 1.3's: two survivors of the held-out mutant draws are visible at
+the cluster's ports (below). The DRC coverage and the routing values,
+listed there in the first release run of 1.3, are now met.
 
 Known weaknesses. The mutants that survive the final bench are listed with
 their verdicts in [tb/README.rst](tb/README.rst). None of the default draw
@@ -82,16 +85,17 @@ values were not sampled by the whole-model check of the credit rule. The
 SRAM figures rest on the kit's typical-only view.
 Sign-off's `rtl` check on the tile leaves part of its 12,559 compare
 points to 20,000 random cycles, and how many follows the speed of the
-host: 18 in the release run of 1.3, 79 once on a slower host. The
+host: 18 in the first release run of 1.3, 79 in the second, on a host
+with more jobs than cores. The
 project's own proof of the final tile
 netlist against the RTL (`make check-equiv-final`) leaves none open. The
 north half of the tile trees lies up to 7 ps behind the south half at SS,
 because its wires hop between M6 and M7 at the supply straps of the north
 margin. The worst hold is +6.6 ps in the tile, and the NoC inputs still
 carry 1,853 hold buffers at the top
-([runs/cluster_noc_budgets.rst](runs/cluster_noc_budgets.rst)). The
-cluster's DRC is still a sample, as above, and the windows drawn are
-counted only over draws whose clips a build folder still holds.
+([runs/cluster_noc_budgets.rst](runs/cluster_noc_budgets.rst)). Every
+window of the cluster has been drawn by sign-off's DRC, but over 49 seeded
+draws on one host, not in one run of the whole die.
 
 Records of every run are in [runs/](runs/README.rst).
 
@@ -101,7 +105,7 @@ Figures at SS (0.63 V, 100 C) unless stated, from the `--record` run of
 release 1.1 (layouts T13 and C22, commit `3250c5f`) and its own checks.
 Release 1.2's `--record` run (commit `64635c9`) and release run (commit
 `5a26649`) gave the same figures on the same layouts, and so did
-release 1.3's (commits `0a89484` and `61d419b`).
+release 1.3's (commits `0a89484`, `61d419b` and `d5cda0f`).
 "Sign-off" is the `signoff` command; "own" is one of the project's scripts
 under `scripts/`.
 
@@ -159,19 +163,19 @@ on their own and the project's own scripts:
 | Every 1.0 and 1.1 target | met, three 1.1 misses listed | unchanged | unchanged, the three misses still listed |
 
 Release 1.3's targets, from sign-off's mutant and DRC items run on their
-own, the release run and the project's own scripts:
+own, the release runs and the project's own scripts:
 
 | Figure | 1.2 | 1.3 target | 1.3 |
 |---|---|---|---|
-| Mutant bars, default and seeds 101 to 104, both levels | pass | pass | pass (tile 26, 18; 28, 15; 27, 18; 27, 18; 28, 17. Cluster 29, 19; 26, 19; 27, 17; 27, 19; 30, 18) |
+| Mutant bars, default and seeds 101 to 104, both levels | pass | pass | pass on the final bench of `d5cda0f` (tile 26, 18; 28, 15; 27, 18; 26, 18; 28, 17. Cluster 29, 19; 26, 19; 27, 17; 27, 19; 30, 18). Tile 103 counts one mutant that sign-off proved equivalent on `61d419b` and left unproved here |
 | Port-visible survivors of seeds 103 and 104 caught | 0 of 4 | 4 of 4 | 4 of 4 |
 | Defined tile-pin survivors of 103 and 104 caught by the tile unit bench | 0 of 6 | 6 of 6 | 6 of 6, with every seed of 1 to 40 |
 | Held-out seeds 105 and 106, both levels | not run | bars met, no port-visible survivor | bars met (tile 28, 18 and 28, 15; cluster 26, 18 and 29, 17); two port-visible survivors, cluster 105 numbers 12 and 93, each shown with a one-off case (missed) |
 | Routing and operand-select values reached per PE and slot | not counted | every usable value in all 32 PEs | 9,084 of 9,084 |
 | Exponent-difference bits reached, FMA unit bench and per PE | bit 6 missed | every bit, both directions, both signs | every bit, 52 classes in all 32 PEs and in the FMA unit bench |
 | Error events checked one at a time | sticky flag only | every defined event | every defined event (a PE of column 0 cannot overrun) |
-| Cluster DRC windows drawn at least once, C22 | 715 of 760 | 760 of 760 | 710 of 760 over the 28 draws of 1.3 (missed) |
-| CI time | 827 s | about 20 minutes at most | 916 s locally (real CI of the last landing: 956 s) |
+| Cluster DRC windows drawn at least once, C22 | 715 of 760 | 760 of 760 | 760 of 760 over the 49 draws of 1.3 |
+| CI time | 827 s | about 20 minutes at most | 1,044 s locally on the final bench (real CI of the last landing: 1,044 s) |
 | Sign-off coverage, lines / branches, tile and cluster | 99.30% / 99.32% and 99.38% / 99.05% | recorded before and after | unchanged to the second decimal |
 | FMA random run against the model | 1,146,063 operations | | 1,194,012, no mismatch |
 | Every 1.0, 1.1 and 1.2 target | met, four own misses listed | unchanged or better | unchanged, the four misses still listed |
@@ -206,12 +210,12 @@ command's function checks at both levels, the tile's flow to placement with its
 equivalence check, the early sign-off of both levels and the floorplan and scan
 checks. The tile unit bench's forty seeds (`make test-tile-long`) and the
 check of the routing table (`make test-route-table`) also run in `make
-signoff`. With the tests of release 1.3, `.ci/run` passed all 14 steps
-with an empty home folder in 916 s on this project's 15-core host (clean
-clone of `61d419b`, `CI=true`, with other simulations beside it), of
-which `make test` took 99 s and the function checks with mutants 413 s
-at the cluster and 201 s at the tile. Release 1.2's took 827 s, and the
-CI run of its last landing 956 s.
+signoff`. On the final bench of release 1.3, `.ci/run` passed all 14
+steps with an empty home folder in 1,044 s on this project's 15-core host
+(clean clone of `d5cda0f`, `CI=true`, beside a release run and DRC
+draws), of which `make test` took 127 s and the function checks with
+mutants 463 s at the cluster and 234 s at the tile. On `61d419b` it took
+916 s with a lighter load beside it, and release 1.2's took 827 s.
 
 ## Building
 
