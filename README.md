@@ -25,8 +25,8 @@ lone slice words, partial loads and swaps to every slot and slice
 functional ECO was made.
 
 Sign-off's mutant item passes at both levels with the default seed and
-seeds 101 to 104, and with the new held-out seeds 105 and 106, run once
-and again with seeds 101 to 104 on the final bench
+seeds 101 to 104 on the final bench, and passed with the new held-out
+seeds 105 and 106, run once on an earlier bench of 1.3
 ([runs/mutant_draws_3.rst](runs/mutant_draws_3.rst)). DRC draws of the
 cluster reached all of its 760 windows, with no marker outside the stock
 classes, and the windows drawn are kept in a committed list
@@ -80,7 +80,9 @@ to tune the bench on a held-out draw. The tile unit bench misses tile 106
 number 9, which shows at `ctl_drained` only after a pairing error. The cluster's
 held-out survivors were rebuilt from notes, because the reports of those
 draws were lost with the machine that ran them. Survivors marked "No" are
-argued, not proved. The 20 segments that declared the last 43 routing
+argued, not proved. In the tile draw with seed 103 on the final bench,
+sign-off left unproved one mutant that it had proved equivalent on the
+previous bench, so that draw counts 26 of 30. The 20 segments that declared the last 43 routing
 values were not sampled by the whole-model check of the credit rule. The
 SRAM figures rest on the kit's typical-only view.
 Sign-off's `rtl` check on the tile leaves part of its 12,559 compare
