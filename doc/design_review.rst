@@ -361,9 +361,12 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
        ``result_en``, ``opa_src``, ``opb_src`` and ``opb_imm`` per PE and
        slot only where the model shows that every other value would change
        a checked sum, count or flag. They declare all 9,084 values that the
-       PEs can use. The Interface document names the edge inputs and
+       PEs can use. Run again in the whole model with each other value, in
+       the segment that each credit rests on, every one changes the egress
+       (40,800 runs). The Interface document names the edge inputs and
        outputs that have no neighbour.
-     - ``cases`` run; ``make test-route-bad``; ``make test-route-table``
+     - ``cases`` run; ``make test-route-bad``; ``make test-route-table``;
+       ``make test-route-whole``
    * - 43
      - The FMA's out-of-range test of the alignment was met in no PE with a
        difference that sets one of bits 5 to 7 alone, so a test that ignores

@@ -1,10 +1,10 @@
 # Unit tests, the case files and every testbench run: the project's test command
 
 .PHONY: test test-model test-cases test-fma test-fma-long test-tile test-tile-long test-tile-bad test-bench test-bench-bad \
-  test-bench-lines test-reach-bad test-status-lines test-route-bad test-route-table test-bench-runs
+  test-bench-lines test-reach-bad test-status-lines test-route-bad test-route-table test-route-whole test-route-whole-bad test-bench-runs
 
 test: test-model test-cases test-fma test-tile test-tile-bad test-bench test-bench-bad test-bench-lines \
-  test-reach-bad test-status-lines test-route-bad test-bench-runs
+  test-reach-bad test-status-lines test-route-bad test-route-whole-bad test-bench-runs
 
 test-model:
 	python3 -m unittest discover -s model -t .
@@ -77,6 +77,22 @@ test-route-bad:
 # signoff (about 70 s)
 test-route-table:
 	python3 -m model.gen_route
+
+# Every credited routing value changed to each other value in the whole
+# cluster model, run by make signoff (about 100 s at 8 jobs)
+ROUTE_WHOLE_JOBS ?= 4
+test-route-whole:
+	python3 -m model.route_whole --jobs $(ROUTE_WHOLE_JOBS)
+
+# Values whose change in the first segment no whole run shows must fail
+test-route-whole-bad:
+	mkdir -p build/test
+	! python3 -m model.route_whole --jobs $(ROUTE_WHOLE_JOBS) \
+	  --credits tests/cases/checks/route_whole/unshown.txt > build/test/route_whole_bad.log 2>&1
+	grep -q '^reach_route_a: 0 of 1 changed runs shown' build/test/route_whole_bad.log
+	grep -q '^reach_route_b: 0 of 4 changed runs shown' build/test/route_whole_bad.log
+	grep -q '^reach_route_c: 0 of 1 changed runs shown' build/test/route_whole_bad.log
+	grep -q '^FAIL route_whole: 3 cases' build/test/route_whole_bad.log
 
 # Faults in the S and R lines and in the status checks they make: every run
 # of the fault set must fail

@@ -82,8 +82,7 @@ held-out survivors were rebuilt from notes, because the reports of those
 draws were lost with the machine that ran them. Survivors marked "No" are
 argued, not proved. In the tile draw with seed 103 on the final bench,
 sign-off left unproved one mutant that it had proved equivalent on the
-previous bench, so that draw counts 26 of 30. The 20 segments that declared the last 43 routing
-values were not sampled by the whole-model check of the credit rule. The
+previous bench, so that draw counts 26 of 30. The
 SRAM figures rest on the kit's typical-only view.
 Sign-off's `rtl` check on the tile leaves part of its 12,559 compare
 points to 20,000 random cycles, and how many follows the speed of the
@@ -212,7 +211,9 @@ command's function checks at both levels, the tile's flow to placement with its
 equivalence check, the early sign-off of both levels and the floorplan and scan
 checks. The tile unit bench's forty seeds (`make test-tile-long`) and the
 check of the routing table (`make test-route-table`) also run in `make
-signoff`. On the final bench of release 1.3, `.ci/run` passed all 14
+signoff`, and so does the whole-model check of the routing credits (`make
+test-route-whole`, about 100 s at 8 jobs), whose fault case runs in `make
+test`. On the final bench of release 1.3, `.ci/run` passed all 14
 steps with an empty home folder in 1,044 s on this project's 15-core host
 (clean clone of `d5cda0f`, `CI=true`, beside a release run and DRC
 draws), of which `make test` took 127 s and the function checks with
