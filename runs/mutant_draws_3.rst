@@ -185,8 +185,18 @@ Every draw but one gave the same counts and the same survivors as on
 sign-off proved equivalent in the earlier draw in 12 s, now counts as a
 survivor. Its proof log in this draw ends before a result, on a host that
 ran 17 to 20 jobs on 15 cores at the time, while the earlier log ends with
-the networks equivalent. The cause was not traced further, and the
-earlier draw's proof is taken as its verdict. The bar of 26 is still met.
+the networks equivalent. The bar of 26 is still met.
+
+After the release run the tile draw with seed 103 ran once more on commit
+``adf9b77`` (same RTL and bench as ``d5cda0f``), alone on the host with 2
+jobs (``signoff run signoff/cgra_tile.toml --only mutants --seed 103 -j 2``,
+394 s). It gave the same six survivors, number 9 among them: sign-off's
+proof of it stopped at its conflict limit (500) without a verdict, so the
+load was not the cause. The project's equivalence proof of the mutated
+``cgra_fma`` against the original (``tools/prove_mutant.sh cgra_fma
+cgra_fma.sv 277``, both legs) passed in 3 s, so number 9 is an equivalent
+mutant; the log lines are kept with the tools' excerpts. Sign-off still
+counts it, so the draw stays at 26 of 30.
 
 Not done
 --------

@@ -82,7 +82,10 @@ held-out survivors were rebuilt from notes, because the reports of those
 draws were lost with the machine that ran them. Survivors marked "No" are
 argued, not proved. In the tile draw with seed 103 on the final bench,
 sign-off left unproved one mutant that it had proved equivalent on the
-previous bench, so that draw counts 26 of 30. The
+previous bench, so that draw counts 26 of 30. A second draw with seed 103
+on an idle host left it unproved again; the project's equivalence proof
+(`tools/prove_mutant.sh`) shows the mutated FMA equal to the original, so
+it is an equivalent mutant that sign-off counts as a survivor. The
 SRAM figures rest on the kit's typical-only view.
 Sign-off's `rtl` check on the tile leaves part of its 12,559 compare
 points to 20,000 random cycles, and how many follows the speed of the
@@ -168,7 +171,7 @@ own, the release runs and the project's own scripts:
 
 | Figure | 1.2 | 1.3 target | 1.3 |
 |---|---|---|---|
-| Mutant bars, default and seeds 101 to 104, both levels | pass | pass | pass on the final bench of `d5cda0f` (tile 26, 18; 28, 15; 27, 18; 26, 18; 28, 17. Cluster 29, 19; 26, 19; 27, 17; 27, 19; 30, 18). Tile 103 counts one mutant that sign-off proved equivalent on `61d419b` and left unproved here |
+| Mutant bars, default and seeds 101 to 104, both levels | pass | pass | pass on the final bench of `d5cda0f` (tile 26, 18; 28, 15; 27, 18; 26, 18; 28, 17. Cluster 29, 19; 26, 19; 27, 17; 27, 19; 30, 18). Tile 103 counts one mutant that sign-off proved equivalent on `61d419b` and left unproved here (twice); the project's own proof shows it equivalent |
 | Port-visible survivors of seeds 103 and 104 caught | 0 of 4 | 4 of 4 | 4 of 4 |
 | Defined tile-pin survivors of 103 and 104 caught by the tile unit bench | 0 of 6 | 6 of 6 | 6 of 6, with every seed of 1 to 40 |
 | Held-out seeds 105 and 106, both levels | not run | bars met, no port-visible survivor | bars met (tile 28, 18 and 28, 15; cluster 26, 18 and 29, 17); two port-visible survivors, cluster 105 numbers 12 and 93, each shown with a one-off case (missed) |
