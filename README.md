@@ -46,8 +46,18 @@ It rebuilt both levels from the RTL to GDS and gave SIGNOFF PASS with
 `--release` on the tile (28 items) and the cluster (30 items), `lock` and
 `record` included, and every own check passed (98 min). `make handoff`
 and the test of the hand-off's standalone SDCs followed in the same
-clone. The record is [runs/release_7.rst](runs/release_7.rst). Release
-1.2's release run is
+clone. The record is [runs/release_7.rst](runs/release_7.rst).
+
+Commit `0deb608` then added the whole-model check of the routing credits to
+`make signoff`, and `ddfc10d` recorded the equivalence proof of one tile
+mutant; the RTL, bench, layouts and constraints stayed those of `d5cda0f`.
+The release run of the final commit is one uninterrupted `make signoff
+SIGNOFF_ARGS=--release` in a clean clone of `ddfc10d` beside the project:
+SIGNOFF PASS with `--release` on the tile (28 items) and the cluster (30
+items), `lock` and `record` included, every own check passing, the final
+DEFs byte for byte those of `d5cda0f`, in 85 min; `make handoff` and the
+test of the standalone SDCs followed in the same clone
+([runs/release_8.rst](runs/release_8.rst)). Release 1.2's release run is
 [runs/release_5.rst](runs/release_5.rst). The tile is 75.33 um square
 (5,675 um2) and the cluster 393.93 by 187.11 um (73,708 um2), inside the
 die-area goals.
@@ -90,7 +100,7 @@ SRAM figures rest on the kit's typical-only view.
 Sign-off's `rtl` check on the tile leaves part of its 12,559 compare
 points to 20,000 random cycles, and how many follows the speed of the
 host: 18 in the first release run of 1.3, 79 in the second, on a host
-with more jobs than cores. The
+with more jobs than cores, and 18 in the third. The
 project's own proof of the final tile
 netlist against the RTL (`make check-equiv-final`) leaves none open. The
 north half of the tile trees lies up to 7 ps behind the south half at SS,
@@ -109,7 +119,7 @@ Figures at SS (0.63 V, 100 C) unless stated, from the `--record` run of
 release 1.1 (layouts T13 and C22, commit `3250c5f`) and its own checks.
 Release 1.2's `--record` run (commit `64635c9`) and release run (commit
 `5a26649`) gave the same figures on the same layouts, and so did
-release 1.3's (commits `0a89484`, `61d419b` and `d5cda0f`).
+release 1.3's (commits `0a89484`, `61d419b`, `d5cda0f` and `ddfc10d`).
 "Sign-off" is the `signoff` command; "own" is one of the project's scripts
 under `scripts/`.
 
@@ -179,7 +189,7 @@ own, the release runs and the project's own scripts:
 | Exponent-difference bits reached, FMA unit bench and per PE | bit 6 missed | every bit, both directions, both signs | every bit, 52 classes in all 32 PEs and in the FMA unit bench |
 | Error events checked one at a time | sticky flag only | every defined event | every defined event (a PE of column 0 cannot overrun) |
 | Cluster DRC windows drawn at least once, C22 | 715 of 760 | 760 of 760 | 760 of 760 over the 49 draws of 1.3 |
-| CI time | 827 s | about 20 minutes at most | 1,044 s locally on the final bench (real CI of the last landing: 1,044 s) |
+| CI time | 827 s | about 20 minutes at most | 1,057 s locally on the final commit `ddfc10d` (real CI of the last landing: 1,009 s) |
 | Sign-off coverage, lines / branches, tile and cluster | 99.30% / 99.32% and 99.38% / 99.05% | recorded before and after | unchanged to the second decimal |
 | FMA random run against the model | 1,146,063 operations | | 1,194,012, no mismatch |
 | Every 1.0, 1.1 and 1.2 target | met, four own misses listed | unchanged or better | unchanged, the four misses still listed |
@@ -216,12 +226,13 @@ checks. The tile unit bench's forty seeds (`make test-tile-long`) and the
 check of the routing table (`make test-route-table`) also run in `make
 signoff`, and so does the whole-model check of the routing credits (`make
 test-route-whole`, about 100 s at 8 jobs), whose fault case runs in `make
-test`. On the final bench of release 1.3, `.ci/run` passed all 14
-steps with an empty home folder in 1,044 s on this project's 15-core host
-(clean clone of `d5cda0f`, `CI=true`, beside a release run and DRC
-draws), of which `make test` took 127 s and the function checks with
-mutants 463 s at the cluster and 234 s at the tile. On `61d419b` it took
-916 s with a lighter load beside it, and release 1.2's took 827 s.
+test`. On the final commit of release 1.3, `.ci/run` passed all 14
+steps with an empty home folder in 1,057 s on this project's 15-core host
+(clean clone of `ddfc10d`, `CI=true`, beside a release run), of which
+`make test` took 129 s and the function checks with mutants 465 s at the
+cluster and 235 s at the tile. On `d5cda0f` it took 1,044 s beside a
+release run and DRC draws, on `61d419b` 916 s, and release 1.2's took
+827 s.
 
 ## Building
 
