@@ -189,7 +189,7 @@ own, the release runs and the project's own scripts:
 | Exponent-difference bits reached, FMA unit bench and per PE | bit 6 missed | every bit, both directions, both signs | every bit, 52 classes in all 32 PEs and in the FMA unit bench |
 | Error events checked one at a time | sticky flag only | every defined event | every defined event (a PE of column 0 cannot overrun) |
 | Cluster DRC windows drawn at least once, C22 | 715 of 760 | 760 of 760 | 760 of 760 over the 49 draws of 1.3 |
-| CI time | 827 s | about 20 minutes at most | 1,057 s locally on the final commit `ddfc10d` (real CI of the last landing: 1,009 s) |
+| CI time | 827 s | about 20 minutes at most | 1,057 s locally on the final commit `ddfc10d` (real CI of the landing of `bdd99ef`: 1,054 s) |
 | Sign-off coverage, lines / branches, tile and cluster | 99.30% / 99.32% and 99.38% / 99.05% | recorded before and after | unchanged to the second decimal |
 | FMA random run against the model | 1,146,063 operations | | 1,194,012, no mismatch |
 | Every 1.0, 1.1 and 1.2 target | met, four own misses listed | unchanged or better | unchanged, the four misses still listed |
