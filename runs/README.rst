@@ -75,6 +75,7 @@ C22   cluster  eco, GDS     +73.3 / +45.6             0              +12.6 / +11
 .. _release_7: release_7.rst
 .. _route_whole: route_whole.rst
 .. _release_8: release_8.rst
+.. _releases: releases.rst
 
 T5 and C5 are the first runs with the tile's M6 straps centred (see the
 tile's sign-off record). Overflow is 0 where global routing ends with free
@@ -119,6 +120,9 @@ lists the cluster's windows drawn, written by ``scripts/targets/drc_windows.py``
 `route_whole`_ runs the whole cluster model with every other value of each
 credited routing value (after the release run of ``d5cda0f``). `release_8`_ is the release run of
 the final commit ``ddfc10d``, with that check among the own checks.
+
+`releases`_ gathers the targets, release runs and CI times of releases 1.1
+to 1.3.
 
 T6 and C9 were signed off by ``make signoff`` from a clean checkout
 (`release_1`_); earlier whole runs of the cluster are in

@@ -6,6 +6,8 @@ First release run from a clean checkout
 and two jobs for each sign-off run. It rebuilt both levels from the RTL to
 GDS (runs T6 and C9 again), signed off the tile and then the cluster, and ran
 every check of the project's own. It ended with exit 0 after 100 minutes.
+Sign-off's ``lock`` item had nothing to compare in this run, so the locked
+limits were not compared in it.
 
 ========================== ====================== ======================
 Step                       Result                 Time

@@ -11,7 +11,7 @@ still holds. One more release run was made so that the final commit, with
 every own check that ``make signoff`` now runs, is signed off as it stands.
 
 It was one uninterrupted ``make signoff SIGNOFF_ARGS=--release
-SIGNOFF_JOBS=4`` in a clean clone of ``ddfc10d`` at ``/work/release9``,
+SIGNOFF_JOBS=4`` in a clean clone of ``ddfc10d``
 beside the project, with an empty build folder of its own, from 20:34 to
 21:59 UTC. Local CI ran beside it for its first 18 minutes and nothing
 else ran after that. ``signoff/pending`` held four rows of the project's

@@ -1,0 +1,268 @@
+Releases
+========
+
+Releases 1.1 to 1.3 of the cluster are built on the same layouts, T13
+(tile) and C22 (cluster), which release 1.1 made with explicit tile trees
+(`cluster_matched_tree`_). Releases 1.2 and 1.3 keep those layouts and add
+tests.
+
+Release 1.1
+-----------
+
+Release 1.1's own targets, measured by ``make check-hold-classes``,
+``check-clock-tree``, ``check-flat-timing`` and ``power-runs``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 22 26
+
+   * - Figure
+     - 1.0
+     - 1.1 target
+     - 1.1
+   * - Hold buffers, cluster total (8 tiles and top)
+     - 16,371
+     - <= 9,000
+     - 10,733 (missed)
+   * - Neighbour-input hold buffers per tile
+     - 1,278
+     - <= 400
+     - 696 (missed)
+   * - Tile ``clk`` pin spread, SS / FF
+     - 10.5 / 19.0 ps
+     - <= 10 ps
+     - 6.9 / 5.7 ps
+   * - Neighbouring tile pins, early launch to late capture at FF
+     - 33.8 ps (29.1 credited)
+     - <= 20 ps
+     - 26.3 ps, 22.2 ps credited (missed)
+   * - Flat core skew, SS / FF
+     - 91.5 / 44.0 ps
+     - <= 70 ps
+     - 53.7 / 24.8 ps
+   * - Flat core insertion, SS
+     - 540.0 ps
+     - <= 600 ps
+     - 506.9 ps
+   * - Full-load standard-cell power
+     - 42.68 mW
+     - <= 42.68 mW
+     - 40.27 mW
+   * - Worst hold, tile / top / flat, FF
+     - +6.9 / +6.3 / +9.7 ps
+     - >= +5 ps, no extra uncertainty
+     - +6.6 / +11.1 / +11.3 ps
+   * - ``noc_in`` setup, flat SS
+     - +14.7 ps
+     - >= +14.7 ps
+     - +28.9 ps
+
+The release run of 1.1 is recorded in `release_4`_.
+
+Release 1.2
+-----------
+
+Release 1.2's targets, from sign-off's mutant, coverage and DRC items run
+on their own and the project's own scripts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 20 28
+
+   * - Figure
+     - 1.1
+     - 1.2 target
+     - 1.2
+   * - Mutants caught, default seed, tile / cluster (all, control)
+     - 26, 18 / 29, 19
+     - >= 26 of 30 and 14 of 20 at each level
+     - 26, 18 / 29, 19
+   * - Mutants caught, seeds 101 and 102
+     - three of four draws under the bar
+     - every draw at the bar
+     - tile 28, 15 and 27, 18; cluster 26, 19 and 27, 17
+   * - Mutants caught, seeds 103 and 104, run once on the final bench
+     - not run
+     - every draw at the bar
+     - tile 27, 18 and 26, 17; cluster 27, 19 and 29, 17
+   * - Port-visible survivors of seeds 101 and 102 caught
+     - 0 of 12
+     - 12 of 12
+     - 12 of 12
+   * - PEs reaching every FMA corner class and a resume across one and two
+       swaps
+     - not measured
+     - 32 of 32
+     - 32 of 32 (bench run ``cases``)
+   * - Random FMA operations against the model
+     - none completed
+     - >= 1,000,000, no mismatch
+     - 1,146,063, no mismatch
+   * - Cluster DRC windows drawn at least once
+     - 492 of 760
+     - 760 of 760
+     - 715 (missed)
+   * - Tile DRC windows drawn at least once
+     - 61 of 64
+     - 64 of 64
+     - 64 of 64
+   * - Sign-off coverage, lines / branches, tile and cluster
+     - passes
+     - passes, recorded
+     - 99.30% / 99.32% and 99.38% / 99.05%, unchanged
+   * - Every 1.0 and 1.1 target
+     - met, three 1.1 misses listed
+     - unchanged
+     - unchanged, the three misses still listed
+
+The 1.1 DRC figures counted clips by the centres of their layers, which
+could misplace a few. The 1.2 figures place every clip exactly
+(``scripts/targets/drc_windows.py``) and count only the draws of 1.2.
+
+Release 1.2's ``--record`` run (commit ``64635c9``) and release run (commit
+``5a26649``) gave the same figures as release 1.1 on the same layouts. The
+release run is recorded in `release_5`_, the mutant draws in
+`mutant_draws_2`_ and the DRC draws in `drc_draws`_. ``.ci/run`` took
+827 s on release 1.2.
+
+Release 1.3
+-----------
+
+Release 1.3 changes no layout and no RTL. Both levels are signed off on the
+layouts of release 1.1, built from the frozen RTL (commit ``03e00b1``). The
+release adds tests by fault class for the survivors of 1.2's held-out
+mutant draws:
+
+- every routing and operand-select value that a PE can use, in every slot
+  of all 32 PEs (all 9,084 declared),
+- every exponent-difference bit of the FMA's alignment in both directions
+  and signs,
+- every error event checked on its own, with status checks and resets
+  inside a case,
+- a tile unit bench that sends lone slice words, partial loads and swaps to
+  every slot and slice (``tb/README.rst``).
+
+No new test failed on the RTL, so no functional ECO was made.
+
+Sign-off's mutant item passes at both levels with the default seed and
+seeds 101 to 104 on the final bench, and passed with the new held-out
+seeds 105 and 106, run once on an earlier bench of 1.3
+(`mutant_draws_3`_). DRC draws of the cluster reached all of its 760
+windows, with no marker outside the stock classes, and the windows drawn
+are kept in a committed list (`drc_draws`_). The DRC coverage and the
+routing values, which ``signoff/pending`` listed in the first release run
+of 1.3, are now met.
+
+Release 1.3's targets, from sign-off's mutant and DRC items run on their
+own, the release runs and the project's own scripts:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 20 38
+
+   * - Figure
+     - 1.2
+     - 1.3 target
+     - 1.3
+   * - Mutant bars, default and seeds 101 to 104, both levels
+     - pass
+     - pass
+     - pass on the final bench of ``d5cda0f`` (tile 26, 18; 28, 15; 27, 18;
+       26, 18; 28, 17. Cluster 29, 19; 26, 19; 27, 17; 27, 19; 30, 18).
+       Tile 103 counts one mutant that sign-off proved equivalent on
+       ``61d419b`` and left unproved here (twice); the project's own proof
+       shows it equivalent
+   * - Port-visible survivors of seeds 103 and 104 caught
+     - 0 of 4
+     - 4 of 4
+     - 4 of 4
+   * - Defined tile-pin survivors of 103 and 104 caught by the tile unit
+       bench
+     - 0 of 6
+     - 6 of 6
+     - 6 of 6, with every seed of 1 to 40
+   * - Held-out seeds 105 and 106, both levels
+     - not run
+     - bars met, no port-visible survivor
+     - bars met (tile 28, 18 and 28, 15; cluster 26, 18 and 29, 17); two
+       port-visible survivors, cluster 105 numbers 12 and 93, each shown
+       with a one-off case (missed)
+   * - Routing and operand-select values reached per PE and slot
+     - not counted
+     - every usable value in all 32 PEs
+     - 9,084 of 9,084
+   * - Exponent-difference bits reached, FMA unit bench and per PE
+     - bit 6 missed
+     - every bit, both directions, both signs
+     - every bit, 52 classes in all 32 PEs and in the FMA unit bench
+   * - Error events checked one at a time
+     - sticky flag only
+     - every defined event
+     - every defined event (a PE of column 0 cannot overrun)
+   * - Cluster DRC windows drawn at least once, C22
+     - 715 of 760
+     - 760 of 760
+     - 760 of 760 over the 49 draws of 1.3
+   * - CI time
+     - 827 s
+     - about 20 minutes at most
+     - 1,057 s locally on the final commit ``ddfc10d`` (real CI of the
+       landing of ``bdd99ef``: 1,054 s)
+   * - Sign-off coverage, lines / branches, tile and cluster
+     - 99.30% / 99.32% and 99.38% / 99.05%
+     - recorded before and after
+     - unchanged to the second decimal
+   * - FMA random run against the model
+     - 1,146,063 operations
+     -
+     - 1,194,012, no mismatch
+   * - Every 1.0, 1.1 and 1.2 target
+     - met, four own misses listed
+     - unchanged or better
+     - unchanged, the four misses still listed
+
+The ``--record`` run at commit ``0a89484`` gave SIGNOFF PASS at both levels
+(27 and 29 items) with the figures of release 1.2 in ``signoff.csv``, and
+every own check passed. A first release run, in a clean clone of
+``ebf2d6d``, failed sign-off's ``design`` check on the tile, because the
+bench had thirteen runs and sign-off allows twelve. Commit ``61d419b``
+plays the same cases in twelve runs, and its release run passed
+(`release_6`_).
+
+Commit ``d5cda0f`` then completed the routing cases, so the release run was
+made again on that final bench, as one uninterrupted ``make signoff
+SIGNOFF_ARGS=--release`` in a clean clone of ``d5cda0f``. It rebuilt both
+levels from the RTL to GDS and gave SIGNOFF PASS with ``--release`` on the
+tile (28 items) and the cluster (30 items), ``lock`` and ``record``
+included, and every own check passed (98 min). ``make handoff`` and the
+test of the hand-off's standalone SDCs followed in the same clone. The
+record is `release_7`_.
+
+Commit ``0deb608`` then added the whole-model check of the routing credits
+to ``make signoff``, and ``ddfc10d`` recorded the equivalence proof of one
+tile mutant. The RTL, bench, layouts and constraints stayed those of
+``d5cda0f``. The release run of the final commit is one uninterrupted
+``make signoff SIGNOFF_ARGS=--release`` in a clean clone of ``ddfc10d``.
+It gave SIGNOFF PASS with ``--release`` on the tile (28 items) and the
+cluster (30 items), ``lock`` and ``record`` included, with every own check
+passing and the final DEFs byte for byte those of ``d5cda0f``, in 85 min.
+``make handoff`` and the test of the standalone SDCs followed in the same
+clone (`release_8`_). The tile is 75.33 um square (5,675 um2) and the
+cluster 393.93 by 187.11 um (73,708 um2), inside the die-area goals.
+
+On the final commit of release 1.3, ``.ci/run`` passed all 14 steps in
+1,057 s on this project's 15-core host (clean clone of ``ddfc10d``,
+``CI=true``, beside a release run). Of that time, ``make test`` took 129 s
+and the function checks with mutants 465 s at the cluster and 235 s at the
+tile. On ``d5cda0f`` it took 1,044 s beside a release run and DRC draws,
+and on ``61d419b`` 916 s.
+
+.. _cluster_matched_tree: cluster_matched_tree.rst
+.. _release_4: release_4.rst
+.. _release_5: release_5.rst
+.. _release_6: release_6.rst
+.. _release_7: release_7.rst
+.. _release_8: release_8.rst
+.. _mutant_draws_2: mutant_draws_2.rst
+.. _mutant_draws_3: mutant_draws_3.rst
+.. _drc_draws: drc_draws.rst
