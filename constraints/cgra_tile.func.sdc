@@ -33,25 +33,31 @@ source /opt/signoff/sdc.tcl
 
 # A tile-to-tile cycle allows 35% of the period inside the sending tile and 50%
 # inside the receiving one. For hold, the sending tile holds its outputs 30 ps
-# past its mean clock and the receiving tile takes its inputs from its own
-# mean clock on, the earliest that the port budgets allow. That leaves 30 ps
-# for the clock pins of neighbouring tiles, early launch against late capture
-# with the shared part of the cluster's tree credited: neighbours in a row
-# come to 12 ps at the fast corner, and neighbours in a column, which share
-# only the tree's root, to 25 ps (cluster run C20). Control inputs come from
-# the top's registers and keep 30 ps of early arrival.
+# past its mean clock. Inputs from a neighbour in the same row are taken from
+# 15 ps after the receiving tile's mean clock on, and inputs from the other
+# row from 7 ps after it, which leaves 15 and 23 ps for the spread of the two
+# tiles' clock pins at FF. Scan chains and NoC ports start at the cluster's
+# ports and are taken from the mean clock on. Control inputs come from the
+# top's registers and keep 30 ps of early arrival.
 set sender_hold 30
+set row_early 15
+set column_early 7
 set early_input 0
 set control_early -30
 
 # Core-clock ports
 set core [at_mean_arrival clk]
-set neighbour_inputs [get_ports {link_w_in link_e_in link_n_in link_s_in chain_in res_in scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set row_inputs [get_ports {link_w_in link_e_in chain_in res_in}]
+set column_inputs [get_ports {link_n_in link_s_in}]
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set neighbour_inputs [concat $row_inputs $column_inputs $scan_inputs]
 set control_inputs [get_ports {rst ctl_swap ctl_slot ctl_active scan_en}]
 set neighbour_outputs [get_ports {link_w_out link_e_out link_n_out link_s_out chain_out res_out scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set control_outputs [get_ports {ctl_drained ctl_error}]
 set_input_delay {*}$core -max [expr {0.50 * $core_period}] [concat $neighbour_inputs $control_inputs]
-set_input_delay {*}$core -min $early_input $neighbour_inputs
+set_input_delay {*}$core -min $row_early $row_inputs
+set_input_delay {*}$core -min $column_early $column_inputs
+set_input_delay {*}$core -min $early_input $scan_inputs
 set_input_delay {*}$core -min $control_early $control_inputs
 set_output_delay {*}$core -max [expr {0.65 * $core_period}] [concat $neighbour_outputs $control_outputs]
 set_output_delay {*}$core -min [expr {-$sender_hold}] $neighbour_outputs

@@ -28,22 +28,27 @@ set_load 5 [all_outputs]
 # Port budgets from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 
-# The functional split applies to shift as well, 35% of the period inside the
-# sending tile and 50% inside the receiving one, and for hold 30 ps held by
-# the sender and inputs taken from the receiver's mean clock on. Control
-# inputs come from the top's registers and keep 30 ps of early arrival.
+# The functional split applies to shift as well: 35% of the period inside the
+# sending tile, 50% inside the receiving one, and the same hold split.
 set sender_hold 30
+set row_early 15
+set column_early 7
 set early_input 0
 set control_early -30
 
 # Core-clock ports
 set core [at_mean_arrival scan_clk]
-set neighbour_inputs [get_ports {link_w_in link_e_in link_n_in link_s_in chain_in res_in scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set row_inputs [get_ports {link_w_in link_e_in chain_in res_in}]
+set column_inputs [get_ports {link_n_in link_s_in}]
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set neighbour_inputs [concat $row_inputs $column_inputs $scan_inputs]
 set control_inputs [get_ports {rst ctl_swap ctl_slot ctl_active scan_en}]
 set neighbour_outputs [get_ports {link_w_out link_e_out link_n_out link_s_out chain_out res_out scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set control_outputs [get_ports {ctl_drained ctl_error}]
 set_input_delay {*}$core -max [expr {0.50 * $shift_period}] [concat $neighbour_inputs $control_inputs]
-set_input_delay {*}$core -min $early_input $neighbour_inputs
+set_input_delay {*}$core -min $row_early $row_inputs
+set_input_delay {*}$core -min $column_early $column_inputs
+set_input_delay {*}$core -min $early_input $scan_inputs
 set_input_delay {*}$core -min $control_early $control_inputs
 set_output_delay {*}$core -max [expr {0.65 * $shift_period}] [concat $neighbour_outputs $control_outputs]
 set_output_delay {*}$core -min [expr {-$sender_hold}] $neighbour_outputs

@@ -503,6 +503,26 @@ register. A link word that a PE routes from an input pin to an output pin is
 on the output at the next edge, as it would be sampled by the neighbouring
 tile.
 
+Hold at the pins
+~~~~~~~~~~~~~~~~
+
+Counted from the mean arrival of the pin's clock at the tile's registers, a
+tile keeps and needs the following at every corner:
+
+===================================================================== =====================================
+Pins                                                                  Rule
+===================================================================== =====================================
+``link_*_out``, ``chain_out``, ``res_out``, ``scan_out``, ``noc_out`` change no earlier than 30 ps after it
+``ctl_drained``, ``ctl_error``                                        change no earlier than it
+``link_w_in``, ``link_e_in``, ``chain_in``, ``res_in``                must hold until 15 ps after it
+``link_n_in``, ``link_s_in``                                          must hold until 7 ps after it
+``scan_in``, ``noc_in``, ``noc_rst``                                  must hold until it
+``rst``, ``ctl_swap``, ``ctl_slot``, ``ctl_active``, ``scan_en``      must hold until 30 ps before it
+===================================================================== =====================================
+
+The plan's Clocks section derives these from the spread of the tile clock
+pins in the cluster.
+
 Reset
 ~~~~~
 

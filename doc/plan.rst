@@ -243,15 +243,53 @@ register) and the remaining 15% (188 ps) for the channel, skew and setup
 uncertainty (40 ps). The tile constraints therefore set an output delay of
 65% and an input delay of 50% of the period on every tile port.
 
-For hold, the sending tile keeps its outputs 30 ps past its registers' mean
-clock and the receiving tile takes its inputs from its own mean clock on,
-the earliest arrival that the port budgets allow. That leaves 30 ps between
-the clock pins of neighbouring tiles, early launch against late capture
-with the common part of the tree credited. On C22 neighbours in a row come
-to 11 ps at FF. Neighbours in a column share only the root and come to
-22 ps: 17 ps of on-chip variation on the 170 ps below the root and 5 ps by
-which the north half of the tree lies behind the south half. Control inputs come
-from the top's registers and keep 30 ps of early arrival.
+For hold, a tile-to-tile data link (links, chains, results) is split
+between the sending tile, the receiving tile and the spread of their clock
+pins, counted from the mean clock arrival at each tile's registers:
+
+==================== ======= ===============================================
+Share                Value   Pins
+==================== ======= ===============================================
+Sender's hold        30 ps   every output that feeds a neighbour
+Receiver, same row   15 ps   ``link_w_in``, ``link_e_in``, ``chain_in``,
+                             ``res_in``
+Receiver, other row  7 ps    ``link_n_in``, ``link_s_in``
+Allowance, same row  15 ps   the sender's hold less the receiver's start
+Allowance, other row 23 ps   the same, for tiles in one column
+==================== ======= ===============================================
+
+The allowance is the largest spread of the two tiles' clock pins, early
+launch against late capture with the shared part of the tree credited, that
+the budgets alone cover at FF, where hold is tightest. At SS the outputs are
+far slower than 30 ps, which covers the larger spread there (33.7 ps in a
+column in C22). Neighbours in a row share the tree down to a branch or the
+middle buffer and came to 8.2 to 11.9 ps over C16 to C22 (11.3 ps in C22),
+so 15 ps leaves at least 3 ps. Neighbours in a column share only the root.
+In C22 they came to 22.2 ps: 16.8 ps of on-chip variation on the 170 ps
+below the root and 5.4 ps by which the north half of the tree trailed the
+south half. The earlier tree variants came to 24.8 to 27.4 ps (C16 to C20).
+The top times the real assembly from the tiles' timing views, so a spread
+beyond the allowance shows as hold buffers on tile-to-tile paths at the top,
+and those count in the cluster's total. The split counts none of the margins
+that each tile keeps on top of it: 10 ps of hold in hand before routing and
+5 ps on the routed tile, and the 8 ps hold uncertainty on each side of the
+link.
+
+The sender keeps 30 ps because its outputs are the dearer share. With 34 ps
+and the inputs from 10 ps on (tile run T16), the tile padded 340 outputs
+where T13 padded 140, and the 10 ps saved 270 input buffers. Inputs from the
+other row get the smaller start because the column spread is the larger.
+
+In column 0, ``link_w_in`` and ``chain_in`` are fed by the top's ingress
+and sequencer registers, and the top pays for any hold that the later start
+moves onto those paths. The scan
+chains keep the old split (30 ps held by the sender, inputs from the
+receiver's mean clock on), since they carry few hold buffers (13 a tile in
+T13) and start at the cluster's scan ports in column 0. The NoC ports keep
+it as well, because the NoC slice of row 0 is fed from the cluster's ports,
+whose hold the top pays for, and a later input at the tile would add a
+buffer to every one of those 577 paths. Control inputs come from the top's
+registers and keep 30 ps of early arrival.
 
 The cluster's ports have 450 ps (core inputs), 550 ps (core outputs),
 500 ps (NoC inputs) and 450 ps (NoC outputs), each counted from the mean

@@ -20,7 +20,31 @@ name = "shift"
 sdc = ["constraints/cgra_tile.shift.sdc"]
 
 # A tile-to-tile cycle gives 35% of the period to the sending tile and 50% to
-# the receiving one, in both modes and on both clocks.
+# the receiving one, in both modes and on both clocks. For hold, inputs from a
+# neighbour in the same row are taken from 15 ps after the receiving tile's
+# mean clock on (1.2% of the core period, 0.15% of the shift period), and
+# inputs from the other row from 7 ps after it (0.56% and 0.07%). For each
+# key, the first entry that matches a port binds.
+[[timing.port]]
+name = ["link_w_in*", "link_e_in*", "chain_in*", "res_in*"]
+modes = ["func"]
+input_pct = [1.2, 50.0]
+
+[[timing.port]]
+name = ["link_w_in*", "link_e_in*", "chain_in*", "res_in*"]
+modes = ["shift"]
+input_pct = [0.15, 50.0]
+
+[[timing.port]]
+name = ["link_n_in*", "link_s_in*"]
+modes = ["func"]
+input_pct = [0.56, 50.0]
+
+[[timing.port]]
+name = ["link_n_in*", "link_s_in*"]
+modes = ["shift"]
+input_pct = [0.07, 50.0]
+
 [[timing.port]]
 name = ["*"]
 input_pct = [0.0, 50.0]
