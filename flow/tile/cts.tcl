@@ -11,12 +11,13 @@ read_db $build/place/$design.odb
 read_modes $corners
 set_mode func
 
-# NoC tree by hand: the slice's clock gate feeds one leaf buffer for each
-# quarter of the NoC column, by height, and the two registers ahead of the
-# gate get two buffers, as deep as the gate and a leaf. The tree builder
-# made five levels (150 ps at the slow corner) for the 145 NoC registers,
-# and the cluster pays the tile's NoC latency in hold buffers on every NoC
-# input, since those count from the tile's noc_clk pin.
+# NoC tree by hand: the slice's clock gate, in low Vt, drives the NoC
+# registers itself, and the two registers ahead of the gate get one buffer,
+# as deep as the gate. The tree builder made five levels (150 ps at the slow
+# corner) for the 145 NoC registers, and a gate with four leaf buffers took
+# 42.5 ps at the fast corner (T13). The cluster pays the tile's NoC latency
+# in hold buffers on every NoC input, since those count from the tile's
+# noc_clk pin.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
@@ -77,31 +78,19 @@ foreach pin [$gated_net getITerms] {
     lappend payload [list $pin {*}[[$pin getInst] getLocation]]
   }
 }
-set payload [lsort -integer -index 2 $payload]
-set column_x [lindex [centre [lmap sink $payload {lindex $sink 0}]] 0]
-foreach sink $payload {
-  [lindex $sink 0] disconnect
-}
-set noc_tree_nets {}
-set quarter [expr {int(ceil([llength $payload] / 4.0))}]
-for {set leaf_index 0} {$leaf_index < 4} {incr leaf_index} {
-  set group [lmap sink [lrange $payload [expr {$leaf_index * $quarter}] [expr {($leaf_index + 1) * $quarter - 1}]] {lindex $sink 0}]
-  set leaf_net [new_buffer noc_clk_leaf$leaf_index $buffer_master $column_x [lindex [centre $group] 1] $gated_net]
-  foreach pin $group {
-    $pin connect $leaf_net
-  }
-  lappend noc_tree_nets [$leaf_net getName]
-}
+set column [centre [lmap sink $payload {lindex $sink 0}]]
+$noc_gate swapMaster [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+$noc_gate setLocation {*}$column
+set noc_tree_nets [list [$gated_net getName]]
+
 foreach pin $direct {
   $pin disconnect
 }
-lassign [centre $direct] x y
-set first [new_buffer noc_clk_balance0 $buffer_master $x $y $noc_net]
-set second [new_buffer noc_clk_balance1 $buffer_master $x $y $first]
+set balance [new_buffer noc_clk_balance0 $buffer_master {*}[centre $direct] $noc_net]
 foreach pin $direct {
-  $pin connect $second
+  $pin connect $balance
 }
-lappend noc_tree_nets [$first getName] [$second getName]
+lappend noc_tree_nets [$balance getName]
 detailed_placement
 set_cts_config -skip_nets noc_clk
 
@@ -116,7 +105,7 @@ clock_tree_synthesis \
   -max_slew 50
 
 set_dont_touch [get_nets $noc_tree_nets]
-set_dont_touch [get_cells {noc_clk_leaf* noc_clk_balance*}]
+set_dont_touch [get_cells [list noc_clk_balance0 [$noc_gate getName]]]
 
 # Port budgets follow the tree from here on
 read_built_modes
