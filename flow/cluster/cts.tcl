@@ -215,6 +215,39 @@ foreach net $tree_nets {
   assign_ndr -ndr tile_tree -net [$net getName]
 }
 
+# The rows of the tile trees stay free of other cells in both margins. The
+# NoC inputs' hold buffers filled the north margin's rows (1,500 of them,
+# none in the south) and their wires pushed the north tree nets off their
+# tracks, so the north half came out behind its mirror image. Fixed cells
+# in those rows, the trees' own among them, are left out of the blockages.
+lassign [margin_rows] north_rows south_rows
+set tree_rows [expr {max($tree_row(clk), $tree_row(noc_clk)) + 2}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set die [$block getDieArea]
+foreach rows [list $north_rows $south_rows] {
+  set ys [lmap row [lrange $rows 0 [expr {$tree_rows - 1}]] {lindex $row 0}]
+  set low [tcl::mathfunc::min {*}$ys]
+  set high [expr {[tcl::mathfunc::max {*}$ys] + $row_height}]
+  set gaps {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] && [$box yMax] > $low && [$box yMin] < $high} {
+      lappend gaps [list [$box xMin] [$box xMax]]
+    }
+  }
+  set x [$die xMin]
+  foreach gap [lsort -integer -index 0 $gaps] {
+    lassign $gap gap_low gap_high
+    if {$gap_low > $x} {
+      odb::dbBlockage_create $block $x $low $gap_low $high
+    }
+    set x [expr {max($x, $gap_high)}]
+  }
+  if {$x < [$die xMax]} {
+    odb::dbBlockage_create $block $x $low [$die xMax] $high
+  }
+}
+
 # Repair took the tile trees' nets for signal nets and strung small buffers
 # on them, so they and their cells are left alone from here
 set_dont_touch [get_nets [lmap net $tree_nets {$net getName}]]

@@ -74,6 +74,12 @@ initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $edge $edge $core_x1 $core_y1]
 source $platform_dir/openRoad/make_tracks.tcl
+
+# M6 tracks mirror about the tile trees' axis, 26 nm up, so that both margins
+# see the same tracks between the supply via stacks
+set m6 [[[ord::get_db] getTech] findLayer M6]
+odb::dbTrackGrid_destroy [$block findTrackGrid $m6]
+make_tracks M6 -x_offset 0.012 -x_pitch 0.048 -y_offset 0.026 -y_pitch 0.064
 set_routing_layers -signal M2-M7 -clock M2-M7
 
 # Tiles, all R0, row 0 to the north and column 0 to the west
