@@ -114,3 +114,29 @@ proc report_balance {report} {
       [register_mean $scene] [expr {$latest(clk) + [tile_latency $scene]}]]
   }
 }
+
+# Registers of the top whose late arrival at SS lies more than FLOOR before
+# the top's mean get a delay buffer ahead of them on their clock net. The
+# tree builder balances on estimated wires, and the long branches to the
+# east strip came out faster once routed, which took the flat skew at SS
+# past its 70 ps target (72.5 ps).
+proc lift_early_registers {floor report} {
+  set mean [register_mean SS]
+  set groups {}
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    if {[get_property [get_property $pin instance] is_macro]} {
+      continue
+    }
+    set late [late_arrival $pin clk SS]
+    if {$late ne {} && $late < $mean - $floor} {
+      dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  dict for {net pins} $groups {
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -buffer_name clk_lift_delay -load_pins $pins
+    puts $report [format "  %d registers on %s lifted, %.1f ps before the top's mean %.1f ps at SS" \
+      [llength $pins] $net [expr {$mean - [late_arrival [lindex $pins 0] clk SS]}] $mean]
+  }
+  return [dict size $groups]
+}
+

@@ -34,6 +34,15 @@ proc route_edits {} {
 set report [open $out/reports/balance.txt w]
 balance_clocks measure_routed start_edits route_edits $report 3
 
+# Early registers of the top's own tree
+start_edits
+if {[lift_early_registers 18.0 $report]} {
+  route_edits
+  measure_routed
+} else {
+  global_route -end_incremental
+}
+
 # Port budgets again, now that the tree is balanced and the wires are
 # extracted. The SDCs were read on the routed database before either, and
 # the helper then took rst_tile_delay_q[1] for the register nearest the
