@@ -8,6 +8,11 @@ file mkdir $out/reports
 
 read_built_session $corners eco
 
+# The tree rows' blockages end with the repairs, since every row must be
+# filled for its n-wells to reach a tap
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
 filler_placement $::fill_cells
 global_connect
 check_placement
