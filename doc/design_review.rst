@@ -13,7 +13,11 @@ release run of commit ``3250c5f``. Cases 32 to 41 are the holes in the
 tests that sign-off's further mutant and DRC draws of release 1.1 showed,
 each with the tests that release 1.2 added for it. Cases 42 to 46 are the classes of faults that the
 held-out draws of release 1.2 (seeds 103 and 104) and its DRC draws left
-open, each with the tests and runs of release 1.3. Each row below gives the failing case, its severity, the fix now in the plan and
+open, each with the tests and runs of release 1.3. Cases 47 to 57 came
+from a reading of the plan of release 1.4's layout changes (the hold
+split, the port registers' clocking, the tile trees' two halves and the
+tile's NoC tree) against the specification, before the first run that
+used it. Each row below gives the failing case, its severity, the fix now in the plan and
 the Interface document, and the test or run that covers it. Test names are
 bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
 
@@ -205,11 +209,12 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
        NoC bits from row 0 into row 1, about 17 to 21 ps of on-chip
        variation at FF on its own, over the 20 ps that the split leaves.
      - high
-     - Measured on the routed cluster with the shared part credited: 11 ps
-       in a row and 22 ps in a column at FF (run C22). The receiving tile
-       takes its inputs from its mean clock on, the earliest that the port
-       budgets allow, so the split is 30 ps for both directions. The
-       release target of 20 ps between neighbouring pins is an open item.
+     - Measured on the routed cluster with the shared part credited: 8 ps
+       in a row and 19 ps in a column at FF (run C43, 11 and 22 ps in
+       C22). The sender holds its outputs 30 ps, and the receiving tile
+       takes inputs from the same row from 15 ps after its mean clock and
+       inputs from the other row from 7 ps after it, which leaves 15 and
+       23 ps (release 1.4, cases 47 to 49).
      - Flat timing at FF in both modes; the hold-class script's credited
        figures; sign-off's slack check with the tiles' models
    * - 26
@@ -228,8 +233,11 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
        the NoC clock's feed.
      - high
      - The tree nets route with double spacing and on M5 to M7 only. Row 0
-       still lies up to 7 ps behind row 1 at SS (12 ps with the default
-       rule, run C15), which no buffer on one branch may correct.
+       still lay up to 7 ps behind row 1 at SS (12 ps with the default
+       rule, run C15), which no buffer on one branch may correct. Since
+       release 1.4 the M6 tracks mirror about the trees' axis and the tree
+       rows take no other cells, and the tile pins at SS lie within 2.8 ps
+       (C43, case 56).
      - The hold-class script's pin spread at SS and FF
    * - 28
      - Balancing on the mean of SS and FF assumes that the tile path and the
@@ -415,3 +423,103 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
        release 1.3 reached all 760 windows, with no marker outside the
        stock classes (run record on the DRC draws).
      - ``make drc-windows-faults``; the run record on the DRC draws
+   * - 47
+     - The first plan of the hold split gave the tile pins 24 ps for every
+       link. That fitted C22 alone: the earlier tree variants came to 24.8 to
+       27.4 ps in a column at FF (C16 to C20), and the 7 ps kept for the
+       north half trailing the south half was C22's figure.
+     - high
+     - The split is now by direction. Inputs from the same row start 15 ps
+       after the receiving tile's mean clock (row neighbours came to 8.2 to
+       11.9 ps over C16 to C22), inputs from the other row 7 ps after it,
+       which leaves 23 ps for a column. The trail itself is removed at its
+       cause (case 57), and a wider spread shows as tile-to-tile hold
+       buffers at the top, which count in the total.
+     - The hold-class script's credited pin figures and its tile-to-tile
+       class at the top
+   * - 48
+     - In column 0, ``link_w_in`` and ``chain_in`` come from the top's
+       ingress and sequencer registers, which are clocked ahead of the
+       tiles' registers, so a later start at the tile moves hold onto those
+       top paths. The reason given for keeping the scan chains on the old
+       split did not hold for columns 1 to 3.
+     - medium
+     - The plan says that the top pays for those paths, and gives the real
+       reasons for the scan chains (few buffers, chains that start at the
+       cluster's ports) and the NoC ports (a buffer on every one of 577
+       paths).
+     - The hold-class script's top classes ("top registers to tiles")
+   * - 49
+     - Raising the sender's hold from 30 to 34 ps had no estimate of its
+       cost, and the 34 ps that the outputs take came from T6, before the
+       hold uncertainty and the repair margins.
+     - medium
+     - Measured in tile run T16 (34 ps sent, 10 ps start): 340 output hold
+       buffers against 140 in T13, for 270 fewer on the inputs. The sender
+       keeps 30 ps.
+     - The hold-class script on T16 and T17
+   * - 50
+     - The plan said that each tile keeps 10 ps of hold in hand on both
+       sides of a link. Routed repair keeps 5 ps, and the hold uncertainty
+       was left out.
+     - low
+     - The plan gives 10 ps before routing, 5 ps on the routed tile and the
+       8 ps uncertainty on each side.
+     - The tile's route stage and constraints
+   * - 51
+     - Both new tables broke their rows, since a line with text in the
+       first column starts a new row.
+     - low
+     - Rewritten with one line in the first column.
+     - The documents parse without warnings
+   * - 52
+     - The Interface document's new table said "at the fast corner" where
+       the constraints hold at every corner, lumped the outputs
+       ``ctl_drained`` and ``ctl_error`` into ``ctl_*``, and gave the pin
+       allowance a second time.
+     - low
+     - Every corner, the control inputs by name, and the allowance only in
+       the plan.
+     - The Interface document's pin table against both SDCs
+   * - 53
+     - Case 25, the README and the pending list still gave the old split.
+     - low
+     - Brought up to date with release 1.4.
+     - The run record of the hold-buffer recovery
+   * - 54
+     - The comment on the tile's sign-off entries said that the first entry
+       naming a port binds. The first matching entry binds for each key.
+     - low
+     - Corrected.
+     - Sign-off's ``sdc`` check on T17 (21 of 21)
+   * - 55
+     - Moving the port capture registers up the top's tree could take them
+       past sign-off's bound for registers on port paths, load an upper
+       net, and move the tap of the tile tree if done after the balance.
+     - medium
+     - The move was made before the tile tree is tapped and before any
+       repair, and stayed inside sign-off's bound (C25). It took the beat
+       registers 22 ps ahead of the top's mean and the flat skew at SS to
+       74 ps, over its 70 ps target, and the tree has no net between one
+       level and the next. The final layouts keep the registers on their
+       leaf, and the miss of the top-port target is an open item.
+     - Sign-off's ``clocks`` check on C25 and ``electrical`` check on C28;
+       the clock-tree script's flat skew on C28 and C43
+   * - 56
+     - Placing the north and south tree cells at mirrored sites does not
+       choose the tracks, the router does, and the north margin's NoC hold
+       buffers were left out of the cause.
+     - medium
+     - The M6 tracks now mirror about the trees' axis, and the rows of the
+       tile trees are kept free of other cells in both margins, so the
+       NoC inputs' hold buffers stay out of them.
+     - The hold-class script's pin spread and credited figures
+   * - 57
+     - The plan for the NoC tree quoted 60 ps at FF, an old figure (T13's
+       view gives 42.5 ps), and left out the two registers ahead of the
+       gate, whose balance buffers are sized to the gate and a leaf.
+     - low
+     - The gate drives the NoC registers itself and the two registers get
+       one buffer, as deep as the gate.
+     - The tile's NoC latency files and sign-off's ``clocks`` check on the
+       tile

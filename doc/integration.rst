@@ -6,16 +6,15 @@ hardened tiles and two library SRAMs inside. The chip provides two clocks,
 two resets, the scan and test pins, a bump array for the supply and the
 NoC bus above and below the macro. ``make handoff`` builds everything the
 chip receives from the build of a release run (see Hand-off views below).
-Release 1.2 is the layouts of release 1.1, T13 (tile) and C22 (cluster),
-signed off with ``--release`` at both levels in the release run of commit
-``5a26649`` (``runs/release_5.rst``), from whose build the hand-off was
-made. It adds tests and the rules of the tile's own pins (Interface
-document, Tile pins) and changes nothing at the macro's edge. Release 1.1
-was signed off in the release run of commit ``3250c5f``
-(``runs/release_4.rst``). Release
-1.0 (T9 and C14, commit ``ab0addc``) differs at the macro's edge only in
-the place of ``noc_clk``, which moved from the north edge to the west
-edge.
+Release 1.4 is the layouts T17 (tile) and C43 (cluster), built from the
+RTL frozen since release 1.1, with fewer hold buffers and the same
+function, outline and pins. Its hand-off is made from the build of its
+release run (``runs/releases.rst``). At the macro's edge it changes the
+timing views only: the tile's NoC latency is shorter, so the NoC bounds at
+the tile pins below move by a few ps. Releases 1.1 to 1.3 (T13 and C22)
+stay buildable from commit ``ddfc10d``, and release 1.0 (T9 and C14) from
+commit ``ab0addc``; it differs at the macro's edge only in the place of
+``noc_clk``, which moved from the north edge to the west edge.
 
 Clocks
 ------
@@ -29,10 +28,10 @@ Port            Edge         Requirement
 
 The two clocks are asynchronous to each other, and no signal crosses
 between them. Both must run while their reset is asserted. The macro holds
-its own trees: at SS the core clock reaches the registers 453 ps (earliest
-top register) to 507 ps (latest tile register) after the ``clk`` pin, and
-the NoC clock reaches the tiles' ``noc_clk`` pins at 291 to 295 ps, with the
-NoC registers 72 ps behind those pins (layouts C22 and T13). Release 1.1
+its own trees: at SS the core clock reaches the registers 443 ps (earliest
+top register) to 512 ps (latest tile register) after the ``clk`` pin, and
+the NoC clock reaches the tiles' ``noc_clk`` pins at 292 to 299 ps, with the
+NoC registers 61 ps behind those pins (layouts C43 and T17). Release 1.1
 moved ``noc_clk`` from the middle of the north edge to the west edge,
 beside ``clk``.
 
@@ -59,9 +58,9 @@ Ports                                 Clock         Budget
 The NoC registers sit only in the tiles, behind each tile's own NoC tree.
 In the timing models, a NoC port therefore counts from the ``noc_clk`` pin
 of the tile that it enters or leaves, moved by the tile's mean NoC latency
-of the same corner (72.2 ps at SS, 53.0 ps at TT, 42.5 ps at FF). The
+of the same corner (61.1 ps at SS, 46.7 ps at TT, 38.5 ps at FF). The
 cluster also holds the two bounds that sign-off reads at the tile pin: NoC
-inputs may change from the tile pin's clock on, 42.5 ps earlier at FF than
+inputs may change from the tile pin's clock on, 38.5 ps earlier at FF than
 the registers' mean, and NoC outputs are valid 450 ps before the tile pin's
 next edge. The hand-off's SDCs hold these budgets as numbers for each
 corner (see Constraints below).

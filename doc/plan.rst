@@ -215,25 +215,32 @@ edge beside the NoC root. Each branch stands at the midpoint of its two
 leaves and the middle at the midpoint of the branches, and every leaf
 stands the same distance west of its tile's edge (4 um for ``clk``, 2 um
 for ``noc_clk``). The tree nets route with double spacing on M5 to M7.
+For the two halves to route alike, the M6 tracks lie symmetric about the
+trees' axis (26 nm offset on the 64 nm pitch), and the five rows of each
+margin that hold the trees take no other cells, so the NoC inputs' hold
+buffers in the north margin stay clear of them.
 
 The core tree's root taps the register tree where the tiles' registers
 come out level with the top's, on the mean of SS and FF, because the tile
 tree and the top's tree are both made of low-Vt buffers and scale alike.
 On the routed cluster, shared buffers ahead of one root or the other bring
-the two within 10 ps. No buffer is added to a single branch. The figures
-below are those of layouts C22 and T13, which the release runs of release
-1.1 (commit ``3250c5f``) and release 1.2 (commit ``5a26649``) signed off.
+the two within 10 ps. No buffer is added to a single branch of the tile
+trees. In the top's own tree, registers that come out more than 18 ps
+ahead of the top's mean at SS get a shared delay buffer on their clock
+net. Inside the tile, the NoC slice's gate (ICGx8DC in low Vt) drives the
+NoC registers directly, which gives 38.5 ps from the ``noc_clk`` pin at FF.
+The figures below are those of layouts C43 and T17.
 
 =============================== =========== =================================
 Budget                          Value       Share
 =============================== =========== =================================
-Insertion, port to any flop     600 ps max  about 320 ps to the tile pin
+Insertion, port to any flop     600 ps max  about 318 ps to the tile pin
                                             and 185 ps on average in the
-                                            tile, 507 ps at the latest
-                                            register (run C22)
-Skew across the cluster         100 ps max  tile pins within 10 ps, the
+                                            tile, 512 ps at the latest
+                                            register (run C43)
+Skew across the cluster         100 ps max  tile pins within 3 ps, the
                                             tiles' registers among the
-                                            top's, 54 ps in all (C22)
+                                            top's, 68 ps in all (C43)
 =============================== =========== =================================
 
 Tile-to-tile paths (links, chains, results) get one cycle: at most 35% of the

@@ -42,6 +42,12 @@ C20   cluster  eco, GDS     +105.7 / +44.9            0              +13.1 / +12
 T13   tile     final, GDS   +24.1 / +72.1             0              +9.6 / +6.8     0          0     3,495, 63.4%         `cluster_matched_tree`_
 T14   tile     final, GDS   +23.2 / +91.1             0              +13.4 / +6.8    0          0     n/a                  `cluster_matched_tree`_
 C22   cluster  eco, GDS     +73.3 / +45.6             0              +12.6 / +11.6   0          0     48,352, 66.7%        `cluster_matched_tree`_
+T16   tile     final, GDS   +21.0 / +90.4             0              +12.5 / +6.7    0          0     n/a                  `hold_recovery`_
+T17   tile     final, GDS   +23.4 / +93.1             0              +9.6 / +9.7     0          0     3,406, 61.8%         `hold_recovery`_
+C25   cluster  eco, GDS     +104.8 / +95.7            0              +12.1 / +11.4   0          0     n/a                  `hold_recovery`_
+C28   cluster  eco, GDS     +151.1 / +109.0           0              +12.5 / +10.9   0          0     48,319, 66.7%        `hold_recovery`_
+C31   cluster  eco, GDS     +145.5 / +107.9           0              +12.1 / +11.3   0          0     48,332, 66.7%        `hold_recovery`_
+C43   cluster  eco, GDS     +158.5 / +107.9           0              +14.4 / +11.4   0          0     48,332, 66.7%        `hold_recovery`_
 ===== ======== ============ ========================= ============== ============== ========== ===== ==================== ====================
 
 .. _tile_tree: tile_tree.rst
@@ -76,6 +82,7 @@ C22   cluster  eco, GDS     +73.3 / +45.6             0              +12.6 / +11
 .. _route_whole: route_whole.rst
 .. _release_8: release_8.rst
 .. _releases: releases.rst
+.. _hold_recovery: hold_recovery.rst
 
 T5 and C5 are the first runs with the tile's M6 straps centred (see the
 tile's sign-off record). Overflow is 0 where global routing ends with free
@@ -122,7 +129,14 @@ credited routing value (after the release run of ``d5cda0f``). `release_8`_ is t
 the final commit ``ddfc10d``, with that check among the own checks.
 
 `releases`_ gathers the targets, release runs and CI times of releases 1.1
-to 1.3.
+to 1.4.
+
+T16 to C43 are the runs of release 1.4 (`hold_recovery`_), which remove the
+causes of hold buffers with the RTL frozen: the tile's hold split by
+direction and its NoC tree (T17), mirrored M6 tracks and free tree rows at
+the cluster, and the ECO's delay buffers for early registers of the top's
+own tree (C43). Runs of that series not in the table are described in the
+record. T17 and C43 are the layouts of release 1.4.
 
 T6 and C9 were signed off by ``make signoff`` from a clean checkout
 (`release_1`_); earlier whole runs of the cluster are in
