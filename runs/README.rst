@@ -83,6 +83,7 @@ C43   cluster  eco, GDS     +158.5 / +107.9           0              +14.4 / +11
 .. _release_8: release_8.rst
 .. _releases: releases.rst
 .. _hold_recovery: hold_recovery.rst
+.. _release_9: release_9.rst
 
 T5 and C5 are the first runs with the tile's M6 straps centred (see the
 tile's sign-off record). Overflow is 0 where global routing ends with free
@@ -136,7 +137,8 @@ causes of hold buffers with the RTL frozen: the tile's hold split by
 direction and its NoC tree (T17), mirrored M6 tracks and free tree rows at
 the cluster, and the ECO's delay buffers for early registers of the top's
 own tree (C43). Runs of that series not in the table are described in the
-record. T17 and C43 are the layouts of release 1.4.
+record. T17 and C43 are the layouts of release 1.4, and `release_9`_ is
+their release run (commit ``491d703``).
 
 T6 and C9 were signed off by ``make signoff`` from a clean checkout
 (`release_1`_); earlier whole runs of the cluster are in

@@ -213,3 +213,50 @@ one draw of sign-off's ``drc`` on C22, over the 49 draws of release 1.3
 committed list holds all 760 windows and names the draws behind it. The
 last windows to come were the die's corner (0,0) and the inner windows
 (6,8) and (34,9).
+
+Release 1.4
+-----------
+
+Release 1.4's layouts are new (T17 and C43), so the draws start again on
+them. Each level's ``--record`` run gave the default draw, and further
+seeds ran with the same command as before, with their own ``--out``,
+beside the ``--record`` run, its own checks and the release run, at two
+threads each.
+
+The tile's draws, seeds 205 to 210, ran from 23:58 to 00:33 UTC, and with
+the default draw they reached all 64 windows of T17::
+
+   cgra_tile: die 75.330 x 75.330 um, 8 x 8 windows, 64 of 64 drawn (100.0%)
+   PASS cgra_tile: every clip placed on one window, every window drawn
+
+``runs/drc_windows_cgra_tile_T17.txt`` lists them. The cluster's draws on
+C43 began with seeds 301 to 305 and went on with a draw at a time from
+306 up, each stopped after its clips were cut unless they held at least
+four windows that no kept draw held.
+
+The cluster's draws, seeds 301 to 309, ran from 00:34 to 02:55 UTC. Each
+took 35 to 42 minutes on the loaded host, and seeds 306 to 309 added 34,
+33, 20 and 28 windows. Seed 310 was stopped before its deck finished, to
+land the release, and is not counted. With the default draws of the
+``--record`` and release runs::
+
+   python3 scripts/targets/drc_windows.py --list runs/drc_windows_cgra_cluster_C43.txt \
+     --note "..." cgra_cluster DRC_FOLDERS...
+
+   cgra_cluster: die 393.930 x 187.110 um, 40 x 19 windows, 528 of 760 drawn (69.5%)
+   PASS cgra_cluster: every clip placed on one window
+
+========= ===================== ===== ============ ================== ===============
+Level     Seeds                 Draws Time each    Stock markers      Windows drawn
+========= ===================== ===== ============ ================== ===============
+Tile      default, 205 to 210   7     12 to 14 min 16,662 to 18,360   64 of 64
+Cluster   default (two runs),   11    35 to 42 min 268,945 to         528 of 760
+          301 to 309                               277,544
+========= ===================== ===== ============ ================== ===============
+
+Every draw passed, with no marker outside the stock classes, and the window
+script placed every clip on one window. The cluster's 232 windows not drawn
+were not checked on C43, so the release 1.4 target of 760 is missed and
+``targets:drc-windows:cluster`` is back in ``signoff/pending``. The list
+``runs/drc_windows_cgra_cluster_C43.txt`` holds the windows drawn, for the
+draws that follow.

@@ -4,7 +4,8 @@ Releases
 Releases 1.1 to 1.3 of the cluster are built on the same layouts, T13
 (tile) and C22 (cluster), which release 1.1 made with explicit tile trees
 (`cluster_matched_tree`_). Releases 1.2 and 1.3 keep those layouts and add
-tests.
+tests. Release 1.4 keeps the RTL and the bench and makes new layouts, T17
+and C43, with fewer hold buffers (`hold_recovery`_).
 
 Release 1.1
 -----------
@@ -257,6 +258,87 @@ and the function checks with mutants 465 s at the cluster and 235 s at the
 tile. On ``d5cda0f`` it took 1,044 s beside a release run and DRC draws,
 and on ``61d419b`` 916 s.
 
+Release 1.4
+-----------
+
+Release 1.4 changes no RTL and no test. The testbench and its cases are
+those of release 1.3, and every final netlist is proven equal to the
+frozen RTL by sign-off's ``equiv`` and ``rtl`` checks and by ``make
+check-equiv-final``. The layouts change to remove the reasons for hold
+buffers (`hold_recovery`_). The plan of the changes was read against the
+specification before the first run that used it, and the design review
+holds the faults found (cases 47 to 57).
+
+Release 1.4's targets, from the ``--record`` run of commit ``491d703`` and
+its own checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 16 36
+
+   * - Figure
+     - 1.3 (T13, C22)
+     - 1.4 target
+     - 1.4 (T17, C43)
+   * - Hold buffers, cluster total (8 tiles and top)
+     - 10,733
+     - at most 9,000
+     - 6,811
+   * - Neighbour-input hold buffers, per tile
+     - 696
+     - at most 400
+     - 172
+   * - Neighbouring tile pins at FF, credited
+     - 22.2 ps
+     - at most 20 ps
+     - 19.2 ps
+   * - Top NoC-port and top-port hold buffers
+     - 1,853 and 835
+     - lower, each with its cause stated
+     - 1,519 (the tile's NoC latency at FF fell from 42.5 to 38.5 ps) and
+       895 (missed; the ingress beat registers sit at the registers' mean,
+       and one tree level earlier breaks the flat skew target)
+   * - Setup slack at SS, tile and top (sign-off)
+     - +34.7 and +46.5 ps
+     - at least +25 ps each
+     - +39.1 and +108.7 ps
+   * - Flat setup at SS and ``noc_in`` setup flat
+     - +23.8 and +28.9 ps
+     - at least +20 ps each
+     - +23.3 and +111.5 ps
+   * - Worst hold at FF, tile, top and flat, no extra uncertainty
+     - +6.6, +11.1, +11.3 ps
+     - at least +5 ps each
+     - +8.6, +10.6, +11.7 ps
+   * - Flat core skew SS / insertion SS
+     - 53.7 / 506.9 ps
+     - at most 70 / 600 ps
+     - 68.2 / 511.5 ps
+   * - Full-load standard-cell power
+     - 40.27 mW
+     - at most 40.27 mW
+     - 38.86 mW
+   * - Outlines
+     - 75.33 um square tile, 393.93 by 187.11 um cluster
+     - unchanged
+     - unchanged
+   * - DRC windows drawn on the new layouts
+     - (T13 64 of 64, C22 760 of 760)
+     - tile 64 of 64, cluster 760 of 760
+     - tile 64 of 64; cluster 528 of 760 (missed; the draws ran out of time)
+   * - Every 1.0 to 1.3 target
+     - met, four own misses listed
+     - unchanged or better
+     - unchanged or better; the three hold-class misses of 1.1 are met, and
+       the held-out survivors of 1.3 stay listed
+
+The ``--record`` runs on T17 and C43 (commits ``4199f69`` and ``d271197``)
+gave SIGNOFF PASS at both levels, and commit ``491d703`` recorded their
+figures. Its release run, in a clean clone, gave SIGNOFF PASS with
+``--release`` on the tile (28 items) and the cluster (30 items), with
+every own check passing, in 82 min (`release_9`_). Local CI passed 14 of 14
+steps in 1,121 s on ``491d703``, beside the release run.
+
 .. _cluster_matched_tree: cluster_matched_tree.rst
 .. _release_4: release_4.rst
 .. _release_5: release_5.rst
@@ -266,3 +348,5 @@ and on ``61d419b`` 916 s.
 .. _mutant_draws_2: mutant_draws_2.rst
 .. _mutant_draws_3: mutant_draws_3.rst
 .. _drc_draws: drc_draws.rst
+.. _hold_recovery: hold_recovery.rst
+.. _release_9: release_9.rst
