@@ -9,7 +9,7 @@ chip receives from the build of a release run (see Hand-off views below).
 Release 1.4 is the layouts T17 (tile) and C43 (cluster), built from the
 RTL frozen since release 1.1, with fewer hold buffers and the same
 function, outline and pins. Its hand-off is made from the build of its
-release run (``runs/releases.rst``). At the macro's edge it changes the
+release run (commit ``491d703``, ``runs/release_9.rst``). At the macro's edge it changes the
 timing views only: the tile's NoC latency is shorter, so the NoC bounds at
 the tile pins below move by a few ps. Releases 1.1 to 1.3 (T13 and C22)
 stay buildable from commit ``ddfc10d``, and release 1.0 (T9 and C14) from
@@ -186,8 +186,8 @@ instances, and the tile's for the tile alone. With those inputs every port
 path gets the slack of the project's own timing, within 1 ps at every mode
 and corner (``make check-handoff-sdc``). An output's delay also holds the
 pessimism that the project's timing credits between its launching register
-and the reference register, so outputs of one budget differ by up to 46 ps
-at the cluster. Where the cluster is placed as its timing models, no SDC is
+and the reference register, so outputs of one budget differ at the cluster
+(by up to 46 ps on C22). Where the cluster is placed as its timing models, no SDC is
 needed for it. The numbers fit only the layouts handed off with them. How
 they are made and checked is described in Standalone constraints of the
 hand-off.

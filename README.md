@@ -12,26 +12,40 @@ crosses the cluster with one register in every tile.
 
 ## Status
 
-Release 1.3 signs off both levels on the layouts T13 (tile) and C22
-(cluster), built from the frozen RTL (commit `03e00b1`). The final release
-run, in a clean clone of commit `ddfc10d`, gave SIGNOFF PASS with
-`--release` at both levels ([runs/release_8.rst](runs/release_8.rst)). The
-history of the releases, with their targets, runs and CI times, is in
-[runs/releases.rst](runs/releases.rst).
+Release 1.4 recovers area and power on the RTL frozen since release 1.1
+(commit `03e00b1`): the layouts T17 (tile) and C43 (cluster) carry 6,811
+hold buffers where release 1.3's T13 and C22 carried 10,733, with the same
+function, outline and pins. The tile's hold budget is split by the
+direction a link comes from, the tile's NoC clock gate drives its
+registers directly, and the cluster's tile trees route alike in both
+margins ([runs/hold_recovery.rst](runs/hold_recovery.rst)). The `--record`
+run on these layouts gave SIGNOFF PASS at both levels, with every own
+check passing. The release run, one `make signoff
+SIGNOFF_ARGS=--release` in a clean clone of commit `491d703`, rebuilt both
+levels from the RTL to GDS and gave SIGNOFF PASS with `--release` on the
+tile (28 items) and the cluster (30 items), with every own check passing,
+in 82 min ([runs/release_9.rst](runs/release_9.rst)). The history of the releases, with their
+targets, runs and CI times, is in [runs/releases.rst](runs/releases.rst).
 
 ## Open items
 
 [signoff/pending](signoff/pending) holds no item of sign-off's. It lists
-four targets that the project's own scripts measure and that were missed.
-Three are release 1.1's: the cluster's hold buffers (10,733 against
-9,000), a tile's hold buffers on neighbour inputs (696 against 400) and
-the neighbouring tile pins at FF (22.2 ps against 20 ps). Each tile pads
-its inputs for its own clock spread, because the specification's port
-budgets let a tile input change at the tile's mean clock at the earliest.
-Tiles in one column share only the root of the tree, which leaves 17 ps of
-on-chip variation between their pins. The fourth, from release 1.3, is
-that two survivors of the held-out mutant draws are visible at the
-cluster's ports.
+three targets that the project's own scripts measure and that were missed:
+
+- Top-port hold buffers (release 1.4 target: fewer than C22's 835). C43
+  has 895. The `s_axis_tdata` bits need about five each, because their
+  earliest change is the registers' mean clock and the ingress beat
+  registers sit at that mean. Moving them one level up the top's tree gave
+  401 but took the flat skew at SS to 74.2 ps, over its 70 ps target, and
+  no net of the tree lies between the levels.
+- DRC windows of the cluster on C43 (target: all 760). Sign-off's draws on C43 reached 528 of the
+  760 windows: the default draws of the `--record` and release runs and
+  seeds 301 to 309, all with no marker outside the stock classes. The
+  windows not drawn were not checked on C43. The tile's draws reached all
+  64 windows of T17 ([runs/drc_draws.rst](runs/drc_draws.rst)).
+- Port-visible survivors of the held-out mutant draws of release 1.3: two
+  survivors of seed 105 are visible at the cluster's ports, and neither
+  has a test, so as not to tune the bench on a held-out draw.
 
 Known weaknesses:
 
@@ -46,69 +60,64 @@ Known weaknesses:
   one tile. Cluster 105 number 93 (slot 3 of PE (1,4) takes a slice-1 word
   at every write-back) shows when that slot is swapped out and back while
   another slot's load passes the chain at one of four phases. No bench run
-  reaches either state, and neither has a test, so as not to tune the
-  bench on a held-out draw.
+  reaches either state.
 - The tile unit bench misses tile 106 number 9, which shows at
   `ctl_drained` only after a pairing error.
 - The cluster's held-out survivors were rebuilt from notes, because the
   reports of those draws were lost with the machine that ran them.
-- In the tile draw with seed 103 on the final bench, sign-off left
-  unproved one mutant that it had proved equivalent on the previous bench,
-  so that draw counts 26 of 30. A second draw on an idle host left it
-  unproved again. The project's equivalence proof
-  (`tools/prove_mutant.sh`) shows the mutated FMA equal to the original, so
-  it is an equivalent mutant that sign-off counts as a survivor.
+- In the tile draw with seed 103 on the final bench, sign-off leaves
+  unproved one mutant that the project's equivalence proof
+  (`tools/prove_mutant.sh`) shows equal to the original, so that draw
+  counts 26 of 30.
 - Sign-off's `rtl` check on the tile leaves part of its 12,559 compare
   points to 20,000 random cycles, and how many follows the speed of the
-  host (18 in the first and third release runs of 1.3, 79 in the second, on
-  a host with more jobs than cores). The project's own proof of the final
-  tile netlist against the RTL (`make check-equiv-final`) leaves none open.
-- The north half of the tile trees lies up to 7 ps behind the south half
-  at SS, because its wires hop between M6 and M7 at the supply straps of
-  the north margin.
-- The worst hold is +6.6 ps in the tile, and the NoC inputs still carry
-  1,853 hold buffers at the top
-  ([runs/cluster_noc_budgets.rst](runs/cluster_noc_budgets.rst)).
-- Every window of the cluster has been drawn by sign-off's DRC, but over 49
-  seeded draws on one host, not in one run of the whole die.
+  host. The project's own proof of the final tile netlist against the RTL
+  (`make check-equiv-final`) leaves none open.
+- The margins are thin: the flat skew at SS is 68.2 ps against the 70 ps
+  target, and the credited spread of tile pins in a column is 19.2 ps
+  against the 23 ps that the hold split leaves it. The top's register tree
+  comes out faster on its long branches once routed than the tree builder
+  estimates, and the ECO lifts the early registers by one buffer.
+- The NoC inputs still carry 1,519 hold buffers at the top, because their
+  earliest change counts from the tile's `noc_clk` pin, 38.5 ps ahead of
+  the NoC registers at FF.
 - The SRAM figures rest on the kit's typical-only view (see the note under
   the targets).
 
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) unless stated, from the `--record` run of
-release 1.1 (layouts T13 and C22, commit `3250c5f`) and its own checks.
-Release 1.2's `--record` run (commit `64635c9`) and release run (commit
-`5a26649`) gave the same figures on the same layouts, and so did
-release 1.3's (commits `0a89484`, `61d419b`, `d5cda0f` and `ddfc10d`).
+release 1.4 (layouts T17 and C43, commit `491d703`) and its own checks.
 "Sign-off" is the `signoff` command; "own" is one of the project's scripts
 under `scripts/`.
 
 | Target | Limit | Tile | Cluster | Source |
 |---|---|---|---|---|
-| Core clock | 1.25 ns, setup slack >= 0 | +34.7 ps | +46.5 ps | sign-off |
-| NoC clock | 1.0 ns | met | met, +28.9 ps flat on `noc_in` | sign-off, own |
-| Hold at FF | >= 0 | +6.6 ps | +11.1 ps (func and shift) | sign-off |
-| Flat timing across both levels | setup and hold >= 0 | | +23.8 ps setup SS, +11.3 ps hold FF | own |
-| Port budgets | 450 / 550 ps core, 500 / 450 ps NoC, from the registers | 50% / 65% split | passes `sdc` | sign-off, own |
-| Core insertion | <= 600 ps | 208 ps mean | 506.9 ps (SS), 301.1 ps (FF) flat | sign-off (tile); own (cluster) |
-| Core skew | <= 100 ps | 24.3 ps | 53.7 ps (SS), 24.8 ps (FF) flat | same |
+| Core clock | 1.25 ns, setup slack >= 0 | +39.1 ps | +108.7 ps | sign-off |
+| NoC clock | 1.0 ns | met | met, +111.5 ps flat on `noc_in` | sign-off, own |
+| Hold at FF | >= 0 | +8.6 ps | +10.6 ps (func and shift) | sign-off |
+| Flat timing across both levels | setup and hold >= 0 | | +23.3 ps setup SS, +11.7 ps hold FF | own |
+| Port budgets | 450 / 550 ps core, 500 / 450 ps NoC, from the registers | 50% / 65% split, hold split by direction | passes `sdc` | sign-off, own |
+| Core insertion | <= 600 ps | 222 ps mean | 511.5 ps (SS), 298.3 ps (FF) flat | sign-off (tile); own (cluster) |
+| Core skew | <= 100 ps | 33.7 ps | 68.2 ps (SS), 30.2 ps (FF) flat | same |
 | Throughput | 32 FMA per cycle | | 32.0 | bench `full_load`, sign-off `goals` |
-| Idle standard-cell power | <= 15% of full load | | 5.1% (2.06 of 40.27 mW) | own, routed netlists |
-| Four tiles without context | <= 58% of full load | | 54.3% | own, routed netlists |
+| Idle standard-cell power | <= 15% of full load | | 5.5% (2.13 of 38.86 mW) | own, routed netlists |
+| Four tiles without context | <= 58% of full load | | 54.5% | own, routed netlists |
 | NoC idle in the power runs | 0 toggles | | 0 | own |
 | Flops behind a clock gate | >= 92% | | 99.62% | own, final netlists |
-| SLVT cells | <= 35% | | 2.4% | own, final netlists |
-| Leakage | <= 5% of full load | | 2.33% | own, final netlists |
-| Static drop at `peak`, bumps as sources | 0.4% tile, 2.0% top | 0.19% | 1.21% (VSS), 1.06% (VDD) | sign-off; maps in `runs/pictures` |
+| SLVT cells | <= 35% | | 2.8% | own, final netlists |
+| Leakage | <= 5% of full load | | 2.49% | own, final netlists |
+| Static drop at `peak`, bumps as sources | 0.4% tile, 2.0% top | 0.19% | 1.21% (VSS), 1.05% (VDD) | sign-off; maps in `runs/pictures` |
 | Channels between tiles | <= 12 um, no cells | | 10.11 um, empty | own, final DEF |
 | Tile utilization at the start of placement | 56% | 55.9% | | own |
 | Die area | tile 5,560 to 5,800 um2, cluster <= 76,000 um2 | 5,675 um2 | 73,708 um2 | sign-off `goals` |
 | Mutants | 26 of 30, 14 of 20 | 26, 18 | 29, 19 | sign-off |
+| Hold buffers (release targets) | cluster <= 9,000, neighbour inputs <= 400 a tile | 532, 172 on neighbour inputs | 6,811 with eight tiles, 2,555 at the top | own |
+| Neighbouring tile pins at FF, credited | <= 20 ps | | 19.2 ps | own |
 
 The neighbouring-pin figure is judged with the shared part of the tree
 credited, as a hold check between the two tiles sees it. The figure as
-1.0 gave it, without that credit, is 26.3 ps.
+1.0 gave it, without that credit, is 23.5 ps in C43 (26.3 ps in C22).
 
 The SRAM figures rest on the kit's typical-only fakeram view, so the power,
 drop and SRAM timing figures are estimates. The power ratios leave the SRAMs'
@@ -167,7 +176,7 @@ platform with its fakeram views under `$FLOW_HOME`.
 | [doc/integration.rst](doc/integration.rst) | What the chip provides around the cluster and what it receives |
 | [flow/README.rst](flow/README.rst) | Layout flow, floorplans, grids, scan and clock trees |
 | [runs/README.rst](runs/README.rst) | Table of layout runs and their records |
-| [runs/releases.rst](runs/releases.rst) | Releases 1.1 to 1.3: targets, release runs and CI times |
+| [runs/releases.rst](runs/releases.rst) | Releases 1.1 to 1.4: targets, release runs and CI times |
 | [tb/README.rst](tb/README.rst) | Testbench runs and what each covers |
 | [scripts/sim/README.rst](scripts/sim/README.rst), [scripts/targets/README.rst](scripts/targets/README.rst) | The project's own checks |
 | [scripts/handoff/README.rst](scripts/handoff/README.rst) | The hand-off's standalone constraints and their test |
