@@ -17,7 +17,9 @@ open, each with the tests and runs of release 1.3. Cases 47 to 57 came
 from a reading of the plan of release 1.4's layout changes (the hold
 split, the port registers' clocking, the tile trees' two halves and the
 tile's NoC tree) against the specification, before the first run that
-used it. Each row below gives the failing case, its severity, the fix now in the plan and
+used it. Cases 58 to 64 came from a reading of the spare-cell plan of
+release 1.5 against the specification and the floorplan scripts, before
+the first run that used it. Each row below gives the failing case, its severity, the fix now in the plan and
 the Interface document, and the test or run that covers it. Test names are
 bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
 
@@ -523,3 +525,58 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
        one buffer, as deep as the gate.
      - The tile's NoC latency files and sign-off's ``clocks`` check on the
        tile
+   * - 58
+     - The plan's ECO steps reconnect spares that are marked do not touch.
+       The database refuses that: a two-cell trial gave ODB-0370 on the
+       disconnect and ODB-0369 on the connect.
+     - high
+     - The steps release the used spares, their ties and tie nets first
+       and mark them again afterwards.
+     - None yet: no ECO has run on the spares
+   * - 59
+     - A do-not-touch spare flop stops the tree builder, as sign-off's notes
+       on closing report.
+     - high
+     - The spare flop is left free. Its inputs are connected, so repair
+       cannot remove it.
+     - The tree stages of both levels on T18 and C44
+   * - 60
+     - The spare flop's clock pin is tied, and the timer's setup check
+       reports it as an unclocked pin, so sign-off's ``constrained`` check
+       might fail on about 150 such pins.
+     - high
+     - No change. Sign-off's ``constrained`` and ``clocks`` checks passed on
+       a trial with a spare flop, and the flop stays in the group.
+     - The trial on T17, and sign-off on T18 and C44
+   * - 61
+     - The worst distances hold only at the grid points. A group allowed to
+       move 2 um and four rows could end up to 22.3 um from a register.
+     - medium
+     - A group now stands off its point by at most the rest of the 20 um
+       (1.44 um in the tile, 0.76 um west, 1.41 um east), at the nearest
+       free position.
+     - The spare check's reach on T18 and C44
+   * - 62
+     - The east grid's end points were taken to fall in the tile trees' rows
+       of the margins.
+     - medium
+     - Those rows begin half a channel from the tiles (6.75 to 8.10 um and
+       179.28 to 180.63 um), so the groups at 12.42 and 174.42 um were
+       clear. The rows are now a keep-out over the whole width all the
+       same.
+     - The spare check's keep-outs on C44
+   * - 63
+     - The router moves neighbouring wires in an ECO, the tile trees'
+       matched nets among them, so "only the spare nets change" does not
+       hold.
+     - medium
+     - The plan asks for the trees' skew and tile-pin matching to be
+       measured again after an ECO, or the held nets to be made special
+       wiring.
+     - None yet: no ECO has run on the spares
+   * - 64
+     - The frozen table for a later ECO was described, not given with its
+       keys.
+     - low
+     - Given with ``start``, ``keep``, ``layers`` and ``reason``.
+     - None yet

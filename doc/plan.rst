@@ -368,6 +368,202 @@ M7 is vertical in ASAP7, so no top net can run east over the tiles on it.
 East-west top nets run in the channel between the tile rows on M4 and M6 and
 reach each tile's west pins up the column channels on M5 and M7.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a later fix can be made
+as a metal-only ECO on the released base layers. The fix is not known
+yet, so the groups are spread over all the rows where each level's own
+logic sits rather than placed for any one unit.
+
+A group holds the gates that small fixes in a design like this most often
+need: a changed decode or compare, an enable or a clear added to a
+register, a gated or inverted select, and one more pipeline bit.
+
+================ ============== ===== ==========================================
+Kind             Cell           Count Typical use
+================ ============== ===== ==========================================
+Inverter         INVx1          2     Inverted select or enable
+NAND2            NAND2x1        2     Decode term, gated select
+NOR2             NOR2x1         2     Decode term, clear
+AND2             AND2x2         1     Enable added to a register's load
+OR2              OR2x2          1     Extra condition, set
+AOI21            AOI21x1        1     Select with a clear, two-level decode
+OAI21            OAI21x1        1     Select with a set, two-level decode
+XNOR2            XNOR2x2        1     Compare bit
+Buffer           BUFx2          1     Repowered or rerouted net
+Flip-flop        DFFHQNx1       1     Extra pipeline or hold bit, without scan
+Tie low          TIELOx1        1     Inputs of the inverters, NAND2, AND2,
+                                      XNOR2, buffer and flip-flop
+Tie high         TIEHIx1        1     Inputs of the NOR2, OR2, AOI21 and OAI21
+================ ============== ===== ==========================================
+
+All spares are regular Vt, like most of the design's logic and every
+flop. A fix near a register has a short local path, and regular Vt leaks
+a fraction of low Vt. The drives are the smallest that the flow itself
+uses, x1 for the gates and x2 for AND2, OR2 and the buffer, because the
+fractional drives are kept out of the design for their crowded M1 pins, and
+a spare must be as easy to reach on the routed layout. XNOR2x2 is narrower
+than XNOR2x1 in this library (0.594 against 0.648 um). The buffer can
+drive a new net across the reach below. A group is 15 cells, 5.40 um wide
+in one row (1.458 um2), and leaks about 22 nW at SS (the mean of the
+library's states, 32 nW at most).
+
+Inputs go to the group's own tie cells and outputs stay open. The
+flip-flop's clock and data are tied low, so it is on no clock tree and no
+scan chain: the tree builder sees no clock at its pin, and the chains are
+stitched from the flops of each clock. Each cell is named
+``spare_gNN_KIND_I`` (for example ``spare_g07_nand2_1``), and the tie
+nets ``spare_gNN_low`` and ``spare_gNN_high``, so that scripts and
+sign-off find them by query. The groups are placed at the floorplan and
+fixed before global placement, so placement, the trees, repair and
+legalisation work around them. The gates, the tie cells and the tie nets
+are marked do not touch, so repair never resizes, buffers or removes them.
+The flop is left free, because the tree builder stops on a do-not-touch
+flop. It cannot be removed either, since its inputs are connected.
+
+Reach and count
+~~~~~~~~~~~~~~~
+
+Every flip-flop of a level (clock gates and spares aside) must have a
+complete group within 20 um, measured Manhattan from the flop's centre to
+the group's centre as placed. That is two to three gate delays of M2 and M3 wire at
+SS, small beside a fix's own logic. A rectangle is covered by an nx by ny
+grid of group centres, each in the middle of its cell of the grid, when
+half the x pitch plus half the y pitch is at most 20 um. A group may
+then stand off its grid point by no more than the rest of the 20 um
+(1.44 um in the tile, 0.76 um in the west, 1.41 um in the east).
+
+================ ===================== =========== ======= ===============
+Region           Size (um)             Grid        Groups  Worst (um)
+================ ===================== =========== ======= ===============
+Tile core        74.25 by 74.25        4 by 4      16      18.56
+Top, west        35.87 by 184.95       2 by 9      14      19.24
+Top, east        14.05 by 184.95       1 by 8      8       18.59
+================ ===================== =========== ======= ===============
+
+The west region is the strip from the core's west edge to half a channel
+short of tile column 0. Four points of its grid fall on the SRAMs, where
+no register can sit, and are dropped. The east region runs from half a
+channel east of tile column 3 to the core's east edge. Both regions span
+the core's full height.
+
+================================= ========== ========== ==========
+Cost                              Tile       Top        Cluster
+================================= ========== ========== ==========
+Groups                            16         22         150
+Cells                             240        330        2,250
+Share of the level's cells (1.4)  1.1%       2.8%       
+Area (um2)                        23.3       32.1       218.7
+Leakage at SS (estimate)          0.36 uW    0.49 uW    3.4 uW
+================================= ========== ========== ==========
+
+The shares are against T17's 22,077 cells and C43's 11,677 top cells,
+fill and taps aside. The top needs a larger share because its two regions
+are long and narrow. The tile's starting utilization grows from 55.9% to
+about 56.3%, inside the 56% and its one-point tolerance, with an
+unchanged outline. The leakage is about 0.3% of C43's 1.08 mW at SS.
+
+Placement
+~~~~~~~~~
+
+Each group is laid out west to east in one row, on whole sites, at the
+free position nearest its grid point, within the stand-off above. A group
+that finds no place stops the floorplan. The keep-outs are:
+
+- in the tile, the NoC column and a 2 um band along the core's edges,
+  where the edge pins' buffers go;
+- at the top, everything outside the two regions (the tile array, the
+  channels and the margins between them), the SRAMs with their halos, a
+  2 um band along the core's edges, the five rows of the tile trees in
+  each margin over the whole width (which the east grid's end points
+  would otherwise reach), and the sites of the tile trees' root and trunk
+  repeaters in the west strip with 1 um either side, taken from the same
+  path as the tree script.
+
+The groups go in after the taps and the guides, and after the scan swap,
+so the outline and the scan chains are those the flow had without them.
+
+A later metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~
+
+A fix runs as a scripted stage on the released routed database, with its
+extracted parasitics:
+
+1. ``global_route -start_incremental``.
+2. For each new gate, the nearest group with the kind free. The spares
+   used, their tie cells and tie nets are released from do not touch
+   (``setDoNotTouch 0``), because the database refuses to connect or
+   disconnect a do-not-touch cell or net.
+3. Disconnect the spare's inputs from the tie net (``dbITerm
+   disconnect``), connect them and its output to the fix's nets
+   (``dbITerm connect``), and disconnect the loads from the old driver
+   where the fix takes them over. The flags are set again afterwards.
+4. ``odb::dbWire_destroy`` on the wire of every net whose pins changed,
+   the tie nets included.
+5. ``global_route -end_incremental`` and ``detailed_route``, then the
+   timing and hold checks.
+
+No cell is added, moved, resized or removed, so the filler cells stay as
+they are and only the routing layers change: M2 to M6 and the vias V1 to
+V5 in the tile, M2 to M7 and V1 to V6 at the top. A tie cell that loses
+all its loads stays in place with its output open. The router also moves
+neighbouring wires, and the tile trees' matched nets among them, so
+either the trees' skew and the matching of the tile pins are measured
+again after the change, or the nets to hold are made special wiring in a
+scratch copy of the DEF and the changed nets' wiring is spliced back. The
+ECO's sign-off configuration carries a frozen table against the released
+database::
+
+   [frozen]
+   start = "RELEASED_FINAL.odb"
+   keep = ["base_layers", "pins", "pin_order", "outline"]
+   layers = ["M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
+   reason = "metal-only change on the spare cells"
+
+``netlist`` and ``logic`` are not kept, since the fix changes them.
+
+The checks
+~~~~~~~~~~
+
+======================== ======================================================
+Check                    How it sees the spares
+======================== ======================================================
+structure                Tie nets are driven and read, and the spares' outputs
+                         have no net, so nothing is listed
+equiv, rtl               The spares reach no output and no register input, so
+                         they add no compare point
+crossings                The spare flop has no clock and drives nothing
+constrained, clocks      The spare flop's clock pin is tied low, so it is an
+                         unclocked register with a constant data pin, and
+                         the timer sees no path through it
+lvs, placement, routing  Ordinary cells and nets
+power, ir                Leakage only, as the inputs are constant
+gatesim                  The spare flop starts at a random value and drives
+                         nothing
+Scan shift (own)         Not on a chain, and the chains are unchanged
+Gating share (own)       Spare flops are reached by no clock port and count as
+                         ungated: about 150 of 34,077 flops, 99.18% against
+                         92%
+SLVT share (own)         Spares are regular Vt, so the share falls slightly
+Channels (own)           No spare may stand in a channel, which the check
+                         finds as for any cell
+Utilization (own)        Given with and without the spares
+Hold classes (own)       Hold buffers are found by their names, so the spare
+                         buffers do not count
+Spares (own)             Counts per level and kind, each group complete and
+                         tied, every flop within reach, leakage
+======================== ======================================================
+
+Sign-off's size check reads the synthesized netlist, which has no spares.
+A trial ahead of the runs took T17's final DEF with one complete group
+added by hand, its tie nets unrouted, and ran sign-off's ``structure``,
+``equiv``, ``rtl``, ``crossings``, ``constrained`` and ``clocks`` checks
+on it. All six passed with nothing listed, so every kind, the flop
+included, stays in the group. Where a check cannot take a kind of spare,
+that kind is left out and the reason is written here, rather than a check
+weakened.
+
 Power
 -----
 
