@@ -16,6 +16,14 @@ set tree_leaf_offset(noc_clk) 2.0
 set tree_row(clk) 0
 set tree_row(noc_clk) 3
 
+# Roots in the west strip (um from the die's west edge), the side of the
+# axis each stands on, and the trunk's repeaters on each side
+set tree_root_x(clk) 34.0
+set tree_root_x(noc_clk) 32.0
+set tree_root_side(clk) north
+set tree_root_side(noc_clk) south
+set tree_repeaters 3
+
 # Rows of the two margins, from the tile side outwards
 proc margin_rows {} {
   set block [ord::get_db_block]
@@ -196,6 +204,25 @@ proc clock_buffer {name master} {
 proc margin_row {side index} {
   lassign [margin_rows] north south
   return [lindex [expr {$side eq "north" ? $north : $south}] $index]
+}
+
+# Sites (dbu) of a tile tree's root and trunk repeaters, which the tree
+# builds later, so that the floorplan keeps other fixed cells off them
+proc tile_tree_sites {clock} {
+  global tree_row tree_leaf_offset tree_root_x tree_root_side tree_repeaters
+  set height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+  lassign [axis_rows] axis above below
+  lassign [margin_sites $tree_leaf_offset($clock)] leaf_xs branch_xs middle_x
+  set x_root [dbu $tree_root_x($clock)]
+  set root_row [expr {$tree_root_side($clock) eq "north" ? $above : $below}]
+  set sites [list [list $x_root [lindex $root_row 0]]]
+  set north_y [lindex [margin_row north [expr {$tree_row($clock) + 1}]] 0]
+  foreach point [path_points $x_root $axis $x_root $north_y $middle_x $north_y $tree_repeaters] {
+    lassign $point x y
+    set y [expr {$axis + (($y - $axis) / $height) * $height}]
+    lappend sites [list $x $y] [list $x [expr {2 * $axis - $y - $height}]]
+  }
+  return $sites
 }
 
 # One tile tree. LEAVES maps row and column to the leaf cell and its clock

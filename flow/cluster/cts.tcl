@@ -111,7 +111,7 @@ foreach gate $gates {
     }
   }
 }
-lassign [build_tile_tree clk $gate_leaves [dbu 34.0] north 3 $buffer_master] clk_root nets
+lassign [build_tile_tree clk $gate_leaves [dbu $tree_root_x(clk)] $tree_root_side(clk) $tree_repeaters $buffer_master] clk_root nets
 lappend tree_nets {*}$nets
 
 set noc_leaves {}
@@ -131,7 +131,7 @@ dict for {row columns} [tile_grid] {
     lappend tree_cells $leaf
   }
 }
-lassign [build_tile_tree noc_clk $noc_leaves [dbu 32.0] south 3 $buffer_master] noc_root nets
+lassign [build_tile_tree noc_clk $noc_leaves [dbu $tree_root_x(noc_clk)] $tree_root_side(noc_clk) $tree_repeaters $buffer_master] noc_root nets
 lappend tree_nets {*}$nets
 
 # The NoC port beside the root drives it directly

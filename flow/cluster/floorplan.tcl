@@ -337,5 +337,42 @@ foreach inst [$block getInsts] {
 add_guide sequencer [list [list $ingress_x1 $strip_y0 $strip_x1 $strip_y1]] $control_cells
 add_guide egress [list [list [expr {$array_right + $halo_x}] $edge $core_x1 $core_y1]] [module_cells u_egress]
 
+# Spare groups in the west and east strips, off the SRAMs, the band along
+# the core's edges and the sites that the tile trees' roots and trunks take
+# at the clock tree stage
+source flow/common/spares.tcl
+set edge_band 2.0
+set rams_grown {}
+foreach inst $rams {
+  set box [$inst getBBox]
+  lappend rams_grown [list [expr {[microns [$box xMin]] - $halo_x}] [expr {[microns [$box yMin]] - $halo_y}] \
+    [expr {[microns [$box xMax]] + $halo_x}] [expr {[microns [$box yMax]] + $halo_y}]]
+}
+set keepouts [concat $rams_grown [list \
+  [list $edge $edge [expr {$edge + $edge_band}] $core_y1] \
+  [list [expr {$core_x1 - $edge_band}] $edge $core_x1 $core_y1] \
+  [list $edge $edge $core_x1 [expr {$edge + $edge_band}]] \
+  [list $edge [expr {$core_y1 - $edge_band}] $core_x1 $core_y1]]]
+set tree_clear 1.0
+set tree_cell_width [microns [[$db findMaster BUFx12_ASAP7_75t_L] getWidth]]
+foreach clock {clk noc_clk} {
+  foreach site [tile_tree_sites $clock] {
+    lassign [lmap value $site {microns $value}] x y
+    lappend keepouts [list [expr {$x - $tree_clear}] $y [expr {$x + $tree_cell_width + $tree_clear}] [expr {$y + $row_height}]]
+  }
+}
+
+# The trees' rows in each margin, over the whole width
+lassign [margin_rows] north_rows south_rows
+set tree_rows [expr {max($tree_row(clk), $tree_row(noc_clk)) + 2}]
+foreach rows [list $north_rows $south_rows] {
+  set ys [lmap row [lrange $rows 0 [expr {$tree_rows - 1}]] {microns [lindex $row 0]}]
+  lappend keepouts [list $edge [tcl::mathfunc::min {*}$ys] $core_x1 [expr {[tcl::mathfunc::max {*}$ys] + $row_height}]]
+}
+set regions [list \
+  [list $edge $edge $strip_x1 $core_y1] \
+  [list [expr {$array_right + $halo_x}] $edge $core_x1 $core_y1]]
+insert_spare_groups 0 $regions $rams_grown $keepouts 0
+
 save_stage floorplan
 report_stage floorplan 0

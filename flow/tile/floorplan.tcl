@@ -163,5 +163,18 @@ foreach row {0 1} {
   }
 }
 
+# Spare groups over the core, clear of the NoC column and of the band along
+# the core's edges where the edge pins' buffers go. An odd number of
+# columns would put one on the NoC column.
+source flow/common/spares.tcl
+set edge_band 2.0
+set keepouts [list \
+  [list $west_end $margin $east_start $core_end] \
+  [list $margin $margin [expr {$margin + $edge_band}] $core_end] \
+  [list [expr {$core_end - $edge_band}] $margin $core_end $core_end] \
+  [list $margin $margin $core_end [expr {$margin + $edge_band}]] \
+  [list $margin [expr {$core_end - $edge_band}] $core_end $core_end]]
+insert_spare_groups 0 [list [list $margin $margin $core_end $core_end]] {} $keepouts 1
+
 save_stage floorplan
 report_stage floorplan 0
