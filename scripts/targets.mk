@@ -32,9 +32,10 @@ target_check = { $(1) > $(2) 2>&1; code=$$?; grep -E '^(PASS|FAIL|note)' $(2); \
   [ $$code -eq 0 ] && grep -q '^PASS' $(2) && ! grep -q '^FAIL' $(2); } || { echo "failed, log in $(2)"; false; }
 
 .PHONY: check-targets check-flat-timing check-clock-tree check-gating check-vt check-channels \
-  check-utilization ir-maps targets-faults
+  check-utilization ir-maps targets-faults check-spares spares-faults
 
-check-targets: check-flat-timing check-clock-tree check-gating check-vt check-channels check-utilization
+check-targets: check-flat-timing check-clock-tree check-gating check-vt check-channels check-utilization \
+  check-spares
 
 # Wires estimated from the placed DEFs
 $(TARGETS_DIR)/cgra_tile.spef: $(TARGETS_TILE).def scripts/targets/parasitics.tcl $(TARGETS_COMMON)
@@ -91,6 +92,34 @@ check-channels: $(TARGETS_CLUSTER).def
 check-utilization: build/cgra_tile/floorplan/cgra_tile.def build/cgra_tile/synth/cgra_tile.v
 	@mkdir -p $(TARGETS_DIR)
 	@$(call target_check,$(TARGETS_ENV) $(TARGETS_OPENROAD) scripts/targets/utilization.tcl,$(TARGETS_DIR)/utilization.log)
+
+# Spare groups of both levels: counts, ties, keep-outs, reach and leakage
+check-spares: $(TARGETS_TILE).def $(TARGETS_CLUSTER).def
+	@mkdir -p $(TARGETS_DIR)
+	@status=0; for level in cgra_tile cgra_cluster; do \
+	  $(call target_check,$(TARGETS_ENV) TARGETS_LEVEL=$$level $(TARGETS_OPENROAD) scripts/targets/spares.tcl,$(TARGETS_DIR)/spares_$$level.log) \
+	    || status=1; \
+	done; exit $$status
+
+# The same check on the tile's final layout with its corner group removed and with
+# one spare input off its tie net. Both runs must fail.
+SPARES_FAULTS_DIR ?= build/targets/spares_faults
+
+spares-faults: build/cgra_tile/final/cgra_tile.def
+	@rm -rf $(SPARES_FAULTS_DIR) && mkdir -p $(SPARES_FAULTS_DIR)
+	@SPARES_FAULTS_BUILD=$(SPARES_FAULTS_DIR) $(TARGETS_OPENROAD) tests/cases/checks/targets/spares/layouts.tcl \
+	  > $(SPARES_FAULTS_DIR)/layouts.log 2>&1 || { tail -5 $(SPARES_FAULTS_DIR)/layouts.log; false; }
+	@for fault in missing loose; do \
+	  if TARGETS_STAGE=final TARGETS_BUILD=$(SPARES_FAULTS_DIR)/$$fault TARGETS_OUT=$(SPARES_FAULTS_DIR)/$$fault \
+	    TARGETS_LEVEL=cgra_tile $(TARGETS_OPENROAD) scripts/targets/spares.tcl > $(SPARES_FAULTS_DIR)/$$fault.log 2>&1; then \
+	    echo "FAIL spares: the layout with the $$fault fault passed"; exit 1; \
+	  fi; \
+	done
+	@grep -h '^FAIL' $(SPARES_FAULTS_DIR)/missing.log $(SPARES_FAULTS_DIR)/loose.log
+	@grep -q '^FAIL spares/cgra_tile/count: 15 complete groups, 16 planned' $(SPARES_FAULTS_DIR)/missing.log \
+	  && grep -q '^FAIL spares/cgra_tile/reach: .* [1-9][0-9]* beyond' $(SPARES_FAULTS_DIR)/missing.log \
+	  && grep -q '^FAIL spares/cgra_tile/groups: 15 of 16 ' $(SPARES_FAULTS_DIR)/loose.log \
+	  || { echo "FAIL spares: the faults were not reported as expected"; false; }
 
 # Drop maps of both levels from signoff's last ir run
 ir-maps:

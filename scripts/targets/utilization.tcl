@@ -46,10 +46,14 @@ if {[llength $unknown]} {
 }
 
 set placed 0.0
+set spares 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     set placed [expr {$placed + [area $master]}]
+    if {[string match spare_* [$inst getName]]} {
+      set spares [expr {$spares + [area $master]}]
+    }
   }
 }
 
@@ -62,8 +66,9 @@ if {$cells == 0 || $core_area <= 0} {
 }
 note [format "core %.3f by %.3f um, %.1f um2" [expr {double([$core dx]) / $units}] [expr {double([$core dy]) / $units}] $core_area]
 note [format "synthesized cells %.1f um2, %.1f%% of the core" $synthesized [expr {100.0 * $synthesized / $core_area}]]
+note [format "without the spare cells (%.1f um2): %.1f%%" $spares [expr {100.0 * ($placed - $spares) / $core_area}]]
 set share [expr {100.0 * $placed / $core_area}]
 verdict utilization/floorplan [expr {$placed > 0 && abs($share - $target_pct) <= $tolerance_pct}] \
-  [format "%.1f%% from %.1f um2 of floorplan cells without taps, scan flops included, planned %.0f%% within %.0f point, from %s" \
+  [format "%.1f%% from %.1f um2 of floorplan cells without taps, scan flops and spares included, planned %.0f%% within %.0f point, from %s" \
   $share $placed $target_pct $tolerance_pct $def]
 finish $report
