@@ -285,7 +285,7 @@ $(CLUSTER)/abstract/cgra_cluster_%.lib: $(CLUSTER)/abstract/views.sdc
 # that sign-off does not make
 SCRIPT_CHECKS := check-scan-shift check-four-state check-mbist-netlist power-runs \
   check-targets check-hold-classes ir-maps targets-faults hold-classes-faults \
-  check-equiv-final drc-windows-faults test-fma-long test-tile-long test-route-table \
+  check-equiv-final drc-windows-faults spares-faults test-fma-long test-tile-long test-route-table \
   test-route-whole
 
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
