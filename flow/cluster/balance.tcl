@@ -116,26 +116,40 @@ proc report_balance {report} {
 }
 
 # Registers of the top whose late arrival at SS lies more than FLOOR before
-# the top's mean get a delay buffer ahead of them on their clock net. The
+# the top's mean get delay buffers ahead of them on their clock net, up to
+# three, until they lie within FLOOR. The
 # tree builder balances on estimated wires, and the long branches to the
 # east strip came out faster once routed, which took the flat skew at SS
-# past its 70 ps target (72.5 ps).
+# past its 70 ps target (72.5 ps). The SRAMs' clock pins count like
+# registers here, since each hangs on the nearest leaf, and a leaf near the
+# south SRAM that held one register took that SRAM 35 ps ahead of the top's
+# registers (C44, flat skew 87.6 ps). The timer does not list the SRAMs
+# among the registers, so their clock pins are added by name.
 proc lift_early_registers {floor report} {
   set mean [register_mean SS]
   set groups {}
+  set sinks [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] -filter "name == clk"]
   foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
-    if {[get_property [get_property $pin instance] is_macro]} {
-      continue
+    if {![get_property [get_property $pin instance] is_macro]} {
+      lappend sinks $pin
     }
+  }
+  foreach pin $sinks {
     set late [late_arrival $pin clk SS]
     if {$late ne {} && $late < $mean - $floor} {
       dict lappend groups [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
   dict for {net pins} $groups {
-    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -buffer_name clk_lift_delay -load_pins $pins
-    puts $report [format "  %d registers on %s lifted, %.1f ps before the top's mean %.1f ps at SS" \
-      [llength $pins] $net [expr {$mean - [late_arrival [lindex $pins 0] clk SS]}] $mean]
+    for {set buffers 1} {$buffers <= 3} {incr buffers} {
+      insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -buffer_name clk_lift_delay -load_pins $pins
+      set ahead [expr {$mean - [late_arrival [lindex $pins 0] clk SS]}]
+      if {$ahead <= $floor} {
+        break
+      }
+    }
+    puts $report [format "  %d registers on %s lifted by %d buffers, %.1f ps before the top's mean %.1f ps at SS" \
+      [llength $pins] $net [expr {min($buffers, 3)}] $ahead $mean]
   }
   return [dict size $groups]
 }
