@@ -98,6 +98,12 @@ set_cts_config -skip_nets noc_clk
 # slow corner, over the tile's 250 ps, and in low Vt 226 ps. The skew bound
 # is the tile's share of the cluster's (40 ps), and the sink slew keeps the
 # clock pins under the kit's 60 ps at the typical corner.
+# The tree builder sizes the slot clock gates, and the DC gates' clock pin
+# loads the free-running tree with 5.56 fF against 2.06 fF for the plain
+# family at every drive. With 302 DC gates a tile (T18) the free tree's
+# switching rose by 0.15 mW a tile, while gated branches barely toggle at
+# full load, so the plain family drives them and buffers follow the gate.
+set_dont_use [get_lib_cells ICG*DC_ASAP7_75t_R]
 clock_tree_synthesis \
   -buf_list BUFx12_ASAP7_75t_L \
   -root_buf BUFx12_ASAP7_75t_L \
