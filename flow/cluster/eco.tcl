@@ -36,10 +36,11 @@ balance_clocks measure_routed start_edits route_edits $report 3
 
 # Early registers of the top's own tree. The tile registers run up to 51 ps
 # after the top's mean at SS since the tile's slot gates came from the plain
-# family (T19), so groups more than 10 ps ahead are lifted. At 18 ps the
-# flat skew at SS was 77.1 ps (C46), at 10 ps 60.6 ps.
+# family (T19), so groups more than 14 ps ahead are lifted. At 18 ps the
+# flat skew at SS was 77.1 ps (C46). At 10 ps it was 60.6 ps, but sequencer
+# groups were lifted too, and the top ports took 48 more hold buffers (C47).
 start_edits
-if {[lift_early_registers 10.0 $report]} {
+if {[lift_early_registers 14.0 $report]} {
   route_edits
   measure_routed
 } else {
