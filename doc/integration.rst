@@ -101,6 +101,34 @@ The chains through a tile row pass its four tiles from west to east (966,
 chain). Chain 10 holds 556 registers and chain 11 holds 1,323. Shift ports
 have 4 ns of budget at each end.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only fixes after tape-out
+(layouts T19 and C48 on). Each group has two INVx1, two NAND2x1, two
+NOR2x1, one each of AND2x2, OR2x2, AOI21x1, OAI21x1, XNOR2x2 and BUFx2, a
+DFFHQNx1 without scan, and its own TIELOx1 and TIEHIx1, all in regular Vt.
+A tile holds 16 groups over its core, and the top 22 in the west and east
+strips, 150 over the macro. Every flop lies within 20 um (Manhattan) of a
+complete group.
+
+A group's cells are named ``spare_gNN_KIND_I`` (for example
+``spare_g07_nand2_1``, or ``u_tile_r0_c2/spare_g03_dff_0`` inside a tile)
+and its tie nets ``spare_gNN_low`` and ``spare_gNN_high``. The inputs sit
+on the tie nets and the outputs are open. The flop's clock and data are
+tied low, so it is on no clock tree and no scan chain and drives nothing.
+The spares are placed fixed, and all but the flops are marked do not touch
+in the database. They are part of the netlists, the GDS and the power
+figures that the hand-off carries, and ``make check-spares
+TARGETS_STAGE=final`` lists them by group.
+
+A fix releases the spares it uses from do not touch, moves their inputs
+from the tie nets to its own nets, and reroutes the changed nets on the
+released routed database. No cell moves, so the base layers stay as
+released, and the router may change M2 to M7 and their vias. The Spare
+cells section of the plan gives the steps and the frozen table for the
+fix's sign-off.
+
 Memory BIST
 -----------
 
