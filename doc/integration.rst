@@ -98,7 +98,7 @@ Chain     Registers                      Clock       In       Out
 
 The chains through a tile row pass its four tiles from west to east (966,
 966, 966 and 963 registers a tile for chains 0 to 3, 145 for the NoC
-chain). Chain 10 holds 556 registers and chain 11 holds 1,323. Shift ports
+chain). Chain 10 holds 557 registers and chain 11 holds 1,322 (C48). Shift ports
 have 4 ns of budget at each end.
 
 Spare cells

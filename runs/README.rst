@@ -48,6 +48,13 @@ C25   cluster  eco, GDS     +104.8 / +95.7            0              +12.1 / +11
 C28   cluster  eco, GDS     +151.1 / +109.0           0              +12.5 / +10.9   0          0     48,319, 66.7%        `hold_recovery`_
 C31   cluster  eco, GDS     +145.5 / +107.9           0              +12.1 / +11.3   0          0     48,332, 66.7%        `hold_recovery`_
 C43   cluster  eco, GDS     +158.5 / +107.9           0              +14.4 / +11.4   0          0     48,332, 66.7%        `hold_recovery`_
+T18   tile     final, GDS   +45.0 / +62.5             0              +10.8 / +8.0    0          0     n/a                  `spare_cells`_
+C44   cluster  eco, GDS     n/a                       0              n/a             0          0     n/a                  `spare_cells`_
+C45   cluster  eco, GDS     +142.0 / +61.9            0              +12.7 / +11.4   0          0     48,381, 66.8%        `spare_cells`_
+T19   tile     final, GDS   +51.7 / +100.6            0              +8.9 / +9.7     0          0     3,402, 61.7%         `spare_cells`_
+C46   cluster  eco, GDS     n/a                       0              n/a             0          0     n/a                  `spare_cells`_
+C47   cluster  eco, GDS     n/a                       0              n/a             0          0     n/a                  `spare_cells`_
+C48   cluster  eco, GDS     +108.9 / +107.7           0              +14.7 / +11.4   0          0     48,425, 66.8%        `spare_cells`_
 ===== ======== ============ ========================= ============== ============== ========== ===== ==================== ====================
 
 .. _tile_tree: tile_tree.rst
@@ -83,6 +90,8 @@ C43   cluster  eco, GDS     +158.5 / +107.9           0              +14.4 / +11
 .. _release_8: release_8.rst
 .. _releases: releases.rst
 .. _hold_recovery: hold_recovery.rst
+.. _spare_cells: spare_cells.rst
+.. _noc_in_setup: noc_in_setup.rst
 .. _release_9: release_9.rst
 
 T5 and C5 are the first runs with the tile's M6 straps centred (see the
@@ -139,6 +148,15 @@ the cluster, and the ECO's delay buffers for early registers of the top's
 own tree (C43). Runs of that series not in the table are described in the
 record. T17 and C43 are the layouts of release 1.4, and `release_9`_ is
 their release run (commit ``491d703``).
+
+T18 to C48 are the runs of release 1.5 (`spare_cells`_), which add spare
+groups to both floorplans (T18, C44), lift early SRAM clock pins (C45),
+take the tile's slot gates from the plain family (T19, C46) and set the
+lift floor of the top's registers (C47, C48). T19 and C48 are the layouts
+of release 1.5. The figures marked n/a were not kept when the next run
+rebuilt the stage; the record gives the skew, power and hold-buffer
+figures that decided each step. `noc_in_setup`_ explains the rise of the
+flat ``noc_in`` setup from C22 to C43.
 
 T6 and C9 were signed off by ``make signoff`` from a clean checkout
 (`release_1`_); earlier whole runs of the cluster are in
