@@ -539,7 +539,7 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
      - high
      - The spare flop is left free. Its inputs are connected, so repair
        cannot remove it.
-     - The tree stages of both levels on T18 and C44
+     - The tree stages of both levels on T18 to T19 and C44 to C48
    * - 60
      - The spare flop's clock pin is tied, and the timer's setup check
        reports it as an unclocked pin, so sign-off's ``constrained`` check
@@ -547,7 +547,7 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
      - high
      - No change. Sign-off's ``constrained`` and ``clocks`` checks passed on
        a trial with a spare flop, and the flop stays in the group.
-     - The trial on T17, and sign-off on T18 and C44
+     - The trial on T17, and sign-off's runs on T18, T19 and C48
    * - 61
      - The worst distances hold only at the grid points. A group allowed to
        move 2 um and four rows could end up to 22.3 um from a register.
@@ -555,7 +555,7 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
      - A group now stands off its point by at most the rest of the 20 um
        (1.44 um in the tile, 0.76 um west, 1.41 um east), at the nearest
        free position.
-     - The spare check's reach on T18 and C44
+     - The spare check's reach on T19 and C48
    * - 62
      - The east grid's end points were taken to fall in the tile trees' rows
        of the margins.
@@ -564,7 +564,7 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
        179.28 to 180.63 um), so the groups at 12.42 and 174.42 um were
        clear. The rows are now a keep-out over the whole width all the
        same.
-     - The spare check's keep-outs on C44
+     - The spare check's keep-outs on C48
    * - 63
      - The router moves neighbouring wires in an ECO, the tile trees'
        matched nets among them, so "only the spare nets change" does not

@@ -6,13 +6,15 @@ hardened tiles and two library SRAMs inside. The chip provides two clocks,
 two resets, the scan and test pins, a bump array for the supply and the
 NoC bus above and below the macro. ``make handoff`` builds everything the
 chip receives from the build of a release run (see Hand-off views below).
-Release 1.4 is the layouts T17 (tile) and C43 (cluster), built from the
-RTL frozen since release 1.1, with fewer hold buffers and the same
-function, outline and pins. Its hand-off is made from the build of its
-release run (commit ``491d703``, ``runs/release_9.rst``). At the macro's edge it changes the
-timing views only: the tile's NoC latency is shorter, so the NoC bounds at
-the tile pins below move by a few ps. Releases 1.1 to 1.3 (T13 and C22)
-stay buildable from commit ``ddfc10d``, and release 1.0 (T9 and C14) from
+Release 1.5 is the layouts T19 (tile) and C48 (cluster), built from the
+RTL frozen since release 1.1, with spare cells for metal-only fixes (see
+Spare cells below) and the same function, outline and pins. Its hand-off is
+made from the build of its release run (commit ``5fbb1c0``,
+``runs/release_10.rst``). At the macro's edge it changes the timing views
+only: the core clock reaches the registers 22 to 25 ps later inside the
+macro, and the tile's NoC latency moves by less than 1 ps. Release 1.4 (T17
+and C43) stays buildable from commit ``491d703``, releases 1.1 to 1.3 (T13
+and C22) from commit ``ddfc10d``, and release 1.0 (T9 and C14) from
 commit ``ab0addc``; it differs at the macro's edge only in the place of
 ``noc_clk``, which moved from the north edge to the west edge.
 
@@ -28,10 +30,10 @@ Port            Edge         Requirement
 
 The two clocks are asynchronous to each other, and no signal crosses
 between them. Both must run while their reset is asserted. The macro holds
-its own trees: at SS the core clock reaches the registers 443 ps (earliest
-top register) to 512 ps (latest tile register) after the ``clk`` pin, and
-the NoC clock reaches the tiles' ``noc_clk`` pins at 292 to 299 ps, with the
-NoC registers 61 ps behind those pins (layouts C43 and T17). Release 1.1
+its own trees: at SS the core clock reaches the registers 468 ps (earliest
+top register) to 534 ps (latest tile register) after the ``clk`` pin, and
+the NoC clock reaches the tiles' ``noc_clk`` pins at 297 to 301 ps, with the
+NoC registers 61 ps behind those pins (layouts C48 and T19). Release 1.1
 moved ``noc_clk`` from the middle of the north edge to the west edge,
 beside ``clk``.
 
@@ -58,9 +60,9 @@ Ports                                 Clock         Budget
 The NoC registers sit only in the tiles, behind each tile's own NoC tree.
 In the timing models, a NoC port therefore counts from the ``noc_clk`` pin
 of the tile that it enters or leaves, moved by the tile's mean NoC latency
-of the same corner (61.1 ps at SS, 46.7 ps at TT, 38.5 ps at FF). The
+of the same corner (61.3 ps at SS, 47.0 ps at TT, 38.7 ps at FF). The
 cluster also holds the two bounds that sign-off reads at the tile pin: NoC
-inputs may change from the tile pin's clock on, 38.5 ps earlier at FF than
+inputs may change from the tile pin's clock on, 38.7 ps earlier at FF than
 the registers' mean, and NoC outputs are valid 450 ps before the tile pin's
 next edge. The hand-off's SDCs hold these budgets as numbers for each
 corner (see Constraints below).
