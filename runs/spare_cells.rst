@@ -51,7 +51,7 @@ Layouts    Change                                  Flat skew,   Full-load      T
                                                    SS (ps)      power (mW)     hold buffers
 ========== ======================================= ============ ============== ============
 T17, C43   Release 1.4                             68.2         38.86          895
-T18, C44   Spare groups at both levels             87.6         not run        not run
+T18, C44   Spare groups at both levels             87.6         not run        not kept
 T18, C45   SRAM clock pins lifted with registers   67.1         40.15          909
 T19, C46   Tile slot gates from the plain family   77.1         38.07          1,033
 T19, C47   Lift floor 10 ps                        60.6         not run        1,109
@@ -59,7 +59,9 @@ T19, C48   Lift floor 14 ps                        65.3         38.08          1
 ========== ======================================= ============ ============== ============
 
 Skew and power are from ``make check-clock-tree`` and ``make power-runs``
-on the final layouts, the hold buffers from ``make check-hold-classes``.
+on the final layouts, the hold buffers from ``make check-hold-classes``
+(C44's class figures were overwritten before they were copied; its total
+was 2,658 at the top).
 C46 and C47 were first built in a scratch clone beside the project, and
 their layouts equal those of the project's own build (same DEF checksums).
 
