@@ -139,7 +139,7 @@ credited routing value (after the release run of ``d5cda0f``). `release_8`_ is t
 the final commit ``ddfc10d``, with that check among the own checks.
 
 `releases`_ gathers the targets, release runs and CI times of releases 1.1
-to 1.4.
+to 1.5.
 
 T16 to C43 are the runs of release 1.4 (`hold_recovery`_), which remove the
 causes of hold buffers with the RTL frozen: the tile's hold split by

@@ -5,7 +5,8 @@ Releases 1.1 to 1.3 of the cluster are built on the same layouts, T13
 (tile) and C22 (cluster), which release 1.1 made with explicit tile trees
 (`cluster_matched_tree`_). Releases 1.2 and 1.3 keep those layouts and add
 tests. Release 1.4 keeps the RTL and the bench and makes new layouts, T17
-and C43, with fewer hold buffers (`hold_recovery`_).
+and C43, with fewer hold buffers (`hold_recovery`_). Release 1.5 adds spare
+cells to both levels on new layouts, T19 and C48 (`spare_cells`_).
 
 Release 1.1
 -----------
@@ -349,4 +350,82 @@ steps in 1,121 s on ``491d703``, beside the release run.
 .. _mutant_draws_3: mutant_draws_3.rst
 .. _drc_draws: drc_draws.rst
 .. _hold_recovery: hold_recovery.rst
+.. _spare_cells: spare_cells.rst
 .. _release_9: release_9.rst
+.. _release_10: release_10.rst
+
+Release 1.5
+-----------
+
+Release 1.5 changes no RTL and no test. It adds 16 groups of spare cells
+to every tile and 22 to the top for later metal-only ECOs, as the plan's
+Spare cells section derives them, and the layouts that carry them needed
+the tile's slot gates from the plain family and a wider lift of the top's
+early clock sinks (`spare_cells`_). Its targets, from the ``--record`` runs
+recorded in commit ``5fbb1c0`` and their own checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.4 (T17, C43)
+     - 1.5 target
+     - 1.5 (T19, C48)
+   * - Spare groups and reach
+     - none
+     - every flop within the stated reach of a complete group
+     - 16 a tile and 22 at the top, every flop within 20 um (worst
+       18.39 um)
+   * - Tile utilization at the start of placement
+     - 55.9%
+     - 56% within one point, spares counted
+     - 56.3% (55.9% without the spares)
+   * - Setup at SS, tile and top (sign-off)
+     - +39.1 and +108.7 ps
+     - at least +25 ps each
+     - +59.3 and +108.6 ps
+   * - Flat setup at SS and ``noc_in`` setup flat
+     - +23.3 and +111.5 ps
+     - at least +20 ps each
+     - +51.7 and +103.0 ps
+   * - Worst hold at FF, tile, top and flat
+     - +8.6, +10.6, +11.7 ps
+     - at least +5 ps each
+     - +8.2, +10.5, +13.2 ps
+   * - Flat skew and insertion at SS
+     - 68.2 and 511.5 ps
+     - at most 70 and 600 ps
+     - 65.3 and 533.8 ps
+   * - Neighbouring tile pins at FF, credited
+     - 19.2 ps
+     - at most 20 ps
+     - 20.6 ps (missed)
+   * - Hold buffers, cluster and neighbour inputs a tile
+     - 6,811 and 172
+     - at most 9,000 and 400
+     - 7,529 and 138
+   * - Full-load standard-cell power
+     - 38.86 mW
+     - at most 38.86 mW and the spares' leakage (0.003 mW)
+     - 38.08 mW
+   * - Outlines, pins and pin order
+     - 75.33 um square tile, 393.93 by 187.11 um cluster
+     - unchanged
+     - unchanged; channels 10.11 um and empty
+   * - DRC windows drawn on the new layouts
+     - (T17 64 of 64, C43 528 of 760)
+     - tile 64 of 64, cluster 760 of 760
+     - tile 64 of 64; cluster 648 of 760 (missed; the draws go on)
+   * - Every 1.0 to 1.4 target
+     - met, three own misses listed
+     - unchanged or better
+     - met but the neighbouring pins (above); the top-port hold buffers
+       stay listed, now 1,061
+
+The ``--record`` runs on T19 and C48 (commits ``2c41ef0`` and ``315de4e``)
+gave SIGNOFF PASS at both levels, and commit ``5fbb1c0`` recorded their
+figures. Its release run, in a clean clone, gave SIGNOFF PASS with
+``--release`` on the tile (28 items) and the cluster (30 items), with
+every own check passing, in 71 min (`release_10`_). Local CI passed 14 of 14
+steps in 971 s on ``5fbb1c0``, beside the release run.
