@@ -280,15 +280,15 @@ windows of T19::
    PASS cgra_tile: every clip placed on one window, every window drawn
 
 ``runs/drc_windows_cgra_tile_T19.txt`` lists them. The cluster's draws
-on C48, seeds 301 to 317, ran from 05:23 to 08:05 UTC, three to five at a
+on C48, seeds 301 to 321, ran from 05:23 to 08:35 UTC, three to five at a
 time. Every seed that the scheduler tried held new windows, from 152 for
-the first down to 6 for seed 317. With the default draws of the
+the first down to 6 to 8 for the last five. With the default draws of the
 ``--record`` and release runs::
 
    python3 scripts/targets/drc_windows.py --list runs/drc_windows_cgra_cluster_C48.txt \
      --note "..." cgra_cluster DRC_FOLDERS...
 
-   cgra_cluster: die 393.930 x 187.110 um, 40 x 19 windows, 648 of 760 drawn (85.3%)
+   cgra_cluster: die 393.930 x 187.110 um, 40 x 19 windows, 679 of 760 drawn (89.3%)
    PASS cgra_cluster: every clip placed on one window
 
 The draws read the project's own build of C48. Its DEF equals the release
@@ -300,14 +300,14 @@ record with those dates left out), so the draws saw the released layout.
 Level     Seeds                 Draws Time each    Stock markers      Windows drawn
 ========= ===================== ===== ============ ================== ===============
 Tile      default, 205 to 209   6     11 to 33 min 15,158 to 16,088   64 of 64
-Cluster   default (two runs),   19    30 to 34 min 265,891 to         648 of 760
-          301 to 317                               278,755
+Cluster   default (two runs),   23    28 to 34 min 265,891 to         679 of 760
+          301 to 321                               278,755
 ========= ===================== ===== ============ ================== ===============
 
 Every draw passed, with no marker outside the stock classes, and the window
-script placed every clip on one window. The cluster's 112 windows not
+script placed every clip on one window. The cluster's 81 windows not
 drawn were not checked on C48, so the release 1.5 target of 760 is missed
 and ``targets:drc-windows:cluster`` stays in ``signoff/pending``. Seeds
-318 to 320 were still running when this record was written and are not
-counted. The list ``runs/drc_windows_cgra_cluster_C48.txt`` holds the
+322 and 323 were stopped before their decks finished, to land the
+release, and are not counted. The list ``runs/drc_windows_cgra_cluster_C48.txt`` holds the
 windows drawn, for the draws that follow.

@@ -416,7 +416,7 @@ recorded in commit ``5fbb1c0`` and their own checks:
    * - DRC windows drawn on the new layouts
      - (T17 64 of 64, C43 528 of 760)
      - tile 64 of 64, cluster 760 of 760
-     - tile 64 of 64; cluster 648 of 760 (missed; the draws go on)
+     - tile 64 of 64; cluster 679 of 760 (missed; the draws go on)
    * - Every 1.0 to 1.4 target
      - met, three own misses listed
      - unchanged or better

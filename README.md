@@ -35,7 +35,7 @@ releases, with their targets, runs and CI times, is in
 four targets that the project's own scripts measure and that were missed:
 
 - DRC windows of the cluster on C48 (target: all 760). Sign-off's draws on
-  C48 reached 648 of the 760 windows, all with no marker outside the
+  C48 reached 679 of the 760 windows, all with no marker outside the
   stock classes. The windows not drawn were not checked on C48. C48's
   DEF rebuilds byte for byte from its commit and its GDS differs only in
   header dates, so the draws go on. The tile's
