@@ -95,9 +95,9 @@ detailed_placement
 set_cts_config -skip_nets noc_clk
 
 # Trees of BUFx12 in low Vt. In regular Vt the core tree took 272 ps at the
-# slow corner, over the tile's 250 ps, and in low Vt 226 ps. The skew bound
-# is the tile's share of the cluster's (40 ps), and the sink slew keeps the
-# clock pins under the kit's 60 ps at the typical corner.
+# slow corner, over the tile's 250 ps, and in low Vt 226 ps. The tree
+# builder aims at 30 ps of skew, and the sink slew of 50 ps keeps the clock
+# pins under the kit's 60 ps at the typical corner.
 # The tree builder sizes the slot clock gates, and the DC gates' clock pin
 # loads the free-running tree with 5.56 fF against 2.06 fF for the plain
 # family at every drive. With 302 DC gates a tile (T18) the free tree's
