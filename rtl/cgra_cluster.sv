@@ -93,6 +93,12 @@ module cgra_cluster
   logic                 swap_hold_next;
   logic                 bist_hold;
   logic                 ingress_bad_packet;
+  logic                 ingress_tvalid;
+
+  // rst_n gates the beat the ingress sees exactly as it gates s_axis_tready,
+  // because the synchronised reset arrives three edges later and a refused
+  // beat held over those edges would be taken and written.
+  assign ingress_tvalid = s_axis_tvalid & rst_n;
 
   cgra_ingress u_ingress (
     .clk            (clk),
@@ -101,7 +107,7 @@ module cgra_cluster
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tuser   (s_axis_tuser),
     .s_axis_tlast   (s_axis_tlast),
-    .s_axis_tvalid  (s_axis_tvalid),
+    .s_axis_tvalid  (ingress_tvalid),
     .ready          (ingress_ready),
     .freeze         (freeze),
     .inject_valid   (inject_valid),
@@ -243,6 +249,10 @@ module cgra_cluster
   // Egress
   logic [PE_ROWS*RES_W-1:0] result;
   logic                     egress_valid;
+  logic                     egress_tready;
+
+  // The egress pops only on a transfer the port shows
+  assign egress_tready = m_axis_tready & rst_n;
 
   cgra_egress u_egress (
     .clk            (clk),
@@ -254,7 +264,7 @@ module cgra_cluster
     .m_axis_tkeep   (m_axis_tkeep),
     .m_axis_tuser   (m_axis_tuser),
     .valid          (egress_valid),
-    .m_axis_tready  (m_axis_tready)
+    .m_axis_tready  (egress_tready)
   );
 
   assign m_axis_tvalid = egress_valid & rst_n;

@@ -1,7 +1,7 @@
 // Memory test: March C- on both library SRAMs in lockstep, one operation a
 // cycle, with all-zero and all-one backgrounds. Each read is compared in the
-// next cycle and a miscompare sets that SRAM's fail bit. A start request is
-// kept until the library is idle, and done and fail hold until the next start.
+// next cycle and a miscompare sets that SRAM's fail bit. A start clears done
+// and fail at once and is kept until the library is idle.
 module cgra_mbist (
   input  logic        clk,
   input  logic        rst,
@@ -27,6 +27,7 @@ module cgra_mbist (
   logic start_q;
   logic start_prev_q;
   logic pending_q;
+  logic start_rise;
   logic launch;
 
   always_ff @(posedge clk) begin
@@ -39,12 +40,13 @@ module cgra_mbist (
     end
   end
 
+  assign start_rise = start_q & ~start_prev_q;
   assign launch = pending_q & library_idle;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_q <= 1'b0;
-    end else if (start_q && !start_prev_q) begin
+    end else if (start_rise) begin
       pending_q <= 1'b1;
     end else if (launch) begin
       pending_q <= 1'b0;
@@ -128,8 +130,9 @@ module cgra_mbist (
       check_q <= 1'b0;
       finish_q <= 1'b0;
     end else begin
-      check_q <= active & read_op;
-      finish_q <= active & last_op;
+      // A restart drops the last compare and the end of the test it cuts
+      check_q <= active & read_op & ~launch;
+      finish_q <= active & last_op & ~launch;
     end
   end
 
@@ -146,7 +149,7 @@ module cgra_mbist (
     if (rst) begin
       done <= 1'b0;
       fail <= 2'b00;
-    end else if (launch) begin
+    end else if (start_rise || launch) begin
       done <= 1'b0;
       fail <= 2'b00;
     end else begin
