@@ -41,8 +41,15 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # rst_n also gates s_axis_tready and m_axis_tvalid directly. That path runs
 # from port to port through no register, so it is no crossing here, and the
 # SDC bounds it with a maximum delay. Scan shift is not searched for
-# crossings, because every scan enable is held at 1 there, so the entry names
+# crossings, because every scan enable is held at 1 there, so the entries name
 # the functional mode only and shift needs none of its own.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_ingress.*", "u_egress.*"]
+modes = ["func"]
+reason = "rst_n gates the beat that the ingress takes and the pop of the egress at the same edge as it gates the ports' handshakes, so each unit acts only on transfers its port shows (Interface document, Resets). Like the ports, they sample rst_n asynchronously: a fall close to an edge can leave one beat of the packet it cuts taken at one side and not the other, and the synchronised reset clears both units from the third edge on. The bench's resets run holds a refused beat through the reset for one to four edges."
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
