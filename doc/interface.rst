@@ -65,7 +65,10 @@ Port                    Dir   Description
 ``m_axis_tready``       in    Beat taken when ``tvalid`` and ``tready``
 ======================= ===== ==============================================
 
-A lane without a sum has ``tkeep`` 0, data 0 and column 0.
+A lane without a sum has ``tkeep`` 0, data 0 and column 0. At each step the
+egress captures the result registers of PE column 7 as one beat, if any of
+them holds a sum. A captured beat is on the port one cycle later when the
+egress buffer is empty.
 
 NoC (``noc_clk``)
 ~~~~~~~~~~~~~~~~~
@@ -102,12 +105,18 @@ Port                           Dir   Description
 ``scan_out[11:0]``             out   Scan chain outputs
 ============================== ===== ==========================================
 
-Sticky flags and the count are cleared by ``rst_n`` only. Scan chains 0 to 4
-run through tile row 0 from west to east, chains 5 to 9 through tile row 1,
-and chains 10 and 11 through the top's own registers. Chains 4 and 9 hold the
-NoC registers and are clocked by ``noc_clk``. In the RTL the scan ports are
-present and the outputs are tied low; the chains are inserted after
-synthesis.
+Each flag is set within four cycles of its event (the beat that makes a
+packet bad, an overrun or a pair error), not counting cycles in which the
+array is frozen. The one exception is a load into the active slot that waited
+behind another load (see Command packets). Each tile passes its overruns to
+the count one a step, so the count can trail a burst of overruns by up to
+about 256 steps. Sticky flags and the count are cleared by ``rst_n`` only.
+
+Scan chains 0 to 4 run through tile row 0 from west to east, chains 5 to 9
+through tile row 1, and chains 10 and 11 through the top's own registers.
+Chains 4 and 9 hold the NoC registers and are clocked by ``noc_clk``. In the
+RTL the scan ports are present and the outputs are tied low; the chains are
+inserted after synthesis.
 
 Packets
 -------
@@ -163,19 +172,25 @@ Bits         Field
 ============ ================================================================
 
 Other bits are ignored. A command is dropped, and ``status_bad_packet`` set,
-when its opcode is reserved, its set is over 20, its slot is not below
-``NUM_CONTEXTS``, it is a swap to a slot that was never loaded since reset, or
-its packet has more than one beat (every beat up to ``tlast`` is then
-dropped). A load into the active slot is dropped and sets both
+when its opcode is reserved, it is a load whose set is over 20, its slot is
+not below ``NUM_CONTEXTS``, it is a swap to a slot that was never loaded since
+reset, or its packet has more than one beat (every beat up to ``tlast`` is
+then dropped). A load into the active slot is dropped and sets both
 ``status_bad_packet`` and ``status_refused_load``.
 
 **Load** copies library set s (words 24s to 24s+23) into the given slot of
 every PE and records the tile mask with the slot. Word 24s+3k+i holds slice i
 of the configuration of PE column k: bits 16r+15 to 16r are configuration bits
 16i+15 to 16i of the PE in row r. Loading clears the slot's accumulator in
-every PE. A load runs while the array computes on the active slot. A second
-load command waits at the ingress until the first has delivered its last word,
-which also holds every packet behind it.
+every PE. A load runs while the array computes on the active slot. The
+ingress takes no beat at the edge after a load command, so a load costs the
+operand stream two slots.
+
+A second load command is taken at once, but the ingress holds it until the
+first load has delivered its last word, and ``s_axis_tready`` stays low
+meanwhile, so every packet behind it waits too. If the waiting load names the
+active slot, ``status_bad_packet`` and ``status_refused_load`` are set only
+when the first load has delivered.
 
 **Swap** makes the given slot active at the end of the current context. The
 command's position in the stream is the end marker: every operand beat
@@ -188,6 +203,10 @@ sequencer waits until
 2. the injection register is empty, and
 3. every tile reports drained in a sample taken after the last operand beat
    entered the array.
+
+A tile reports drained only once it has passed every overrun to the count,
+one a step. After a stream with overruns the swap can therefore wait up to
+about 256 steps after every PE has drained.
 
 The swapped-out slot keeps its accumulators, so a later swap back resumes its
 partial sums; a reduction may span any number of swaps. Tiles whose mask bit
@@ -242,13 +261,13 @@ Link words are 34 bits: valid (bit 33), last (bit 32) and data (bits 31 to 0).
 Processing element
 ------------------
 
-Every output of a PE is a register, so a hop costs exactly one step. An
-output set to an input copies that input's word (with its last bit cleared
-unless ``last_keep`` is set). An output set to the finished sum carries, for
-one step, a valid word with last set and the sum as data, in the step after a
-reduction ends. A PE without an active slot (its tile is outside the mask, or
-no swap has happened since reset) ignores its inputs, sends no valid word and
-issues nothing.
+Every output of a PE is a register, so a hop costs exactly one step. An output
+set to an input copies that input's word (with its last bit cleared unless
+``last_keep`` is set). An output set to the finished sum carries, for one
+step, a valid word with last set and the sum as data, at the time given below.
+A PE without an active slot (its tile is outside the mask, or no swap has
+happened since reset) ignores its inputs, sends no valid word and issues
+nothing.
 
 A PE at the array's edge has outputs and inputs without a neighbour: the
 north side of row 0, the south side of row 3, the east side of column 7
@@ -257,19 +276,21 @@ there never carries a valid word, apart from the west inputs of column 0,
 which carry the lanes. An output code or operand port that names such an
 input therefore acts as off, or as an operand that never arrives.
 
-Operand A is the selected half of the selected input, with that input's
-valid and last, delayed by ``opa_delay`` steps. Operand B is built the same
-way, or is the immediate, which is always valid and never last. With
-``fma_en`` set, the FMA issues a product in a step where A is valid and B is
-valid. Where A and B come from inputs and only one of them is valid, nothing
-is issued and ``status_pair_error`` is set. The configuration must give both
-operands of a beat the same total latency from the injection register
-(hops plus delay), so that a gap in the stream delays both alike.
+Operand A is the selected half of the selected input, with that input's valid
+and last, delayed by ``opa_delay`` steps. Operand B is built the same way, or
+is the immediate, which is always valid and never last. The FMA issues a
+product in a step where A and B are both valid and ``fma_en`` is set. With
+``fma_en`` set, where A and B come from inputs and only one of them is valid,
+nothing is issued and ``status_pair_error`` is set. The configuration must
+give both operands of a beat the same total latency from the injection
+register (hops plus delay), so that a gap in the stream delays both alike.
 
-An issued product goes through three stages: operand register, product
-register, accumulate. The product of the step in which the reduction's last
-operand arrives is the last one added. The rounded sum then moves to the
-PE's pending result register and the accumulator is set to +0.
+An issued product goes through three stages, one step each: operand
+register, product register, accumulate. The product of the step in which the
+reduction's last operand arrives is the last one added. At its accumulate
+step the rounded sum enters the PE's pending result register (with
+``result_en`` set) and the accumulator is set to +0. The finished-sum output
+carries the sum in the next step.
 
 The result path runs west to east along each PE row. Each PE's result
 register takes the word from its western neighbour when that is valid, with
@@ -321,7 +342,9 @@ A slot whose valid bit is clear acts as no active slot.
 
 The sequencer reads the set farthest column first (column 7's three words
 first, column 0's last), one word a step from alternating SRAMs, so a load
-delivers its last word about 32 steps after the command is accepted.
+delivers its last word about 32 steps after its command is accepted. For a
+command that waited behind another load, the steps count from the one in
+which that load delivered its last word.
 
 Swap timing
 ~~~~~~~~~~~
@@ -347,7 +370,7 @@ the count has fallen below 4. While frozen, every tile's clock gate is closed
 and the top's array-side registers hold, so the whole array pauses in
 lockstep. The buffer can reach 6 beats at most. A freeze never loses a result or
 a library word, and never changes a sum. While the array is frozen, the
-ingress accepts no operand beat.
+ingress accepts no beat of any type.
 
 Clock gating
 ------------
@@ -383,9 +406,12 @@ synchroniser, one each for the top and pin registers, one edge with every
 register in reset, and one for the asynchronous sampling of ``rst_n``.
 ``s_axis_tready`` and ``m_axis_tvalid`` are forced low by ``rst_n`` itself,
 so no transfer completes from the first cycle of the reset. They stay low until
-the tiles have left reset; ``s_axis_tready`` may rise at most 6 cycles after
-``rst_n`` rises. A packet cut by a reset is discarded, and the first beat
-after the reset starts a new packet. Sums in the egress buffer are lost.
+the tiles have left reset, and ``s_axis_tready`` may rise at most 6 cycles
+after ``rst_n`` rises. The ingress acts only on beats transferred at its
+port. A reset ends any packet in progress, and the first beat after the reset
+starts a new packet. The words of a library write packet cut by a reset may
+or may not be written. Every other library word keeps its value, unless the
+reset cuts a memory test. Sums in the egress buffer are lost.
 
 ``noc_rst_n`` is registered once in each tile and clears the slice valids
 only. It must stay low for at least 2 ``noc_clk`` cycles. A word sampled on
@@ -403,28 +429,46 @@ Memory BIST
 
 The test runs March C- on both SRAMs in parallel, with 64-bit backgrounds of
 all zeros and all ones: up (w0); up (r0, w1); up (r1, w0); down (r0, w1);
-down (r1, w0); up (r0). It is started by ``mbist_start`` sampled high at a
-rising edge of ``clk``. ``mbist_done`` rises within 6,000 cycles of that edge,
-with ``mbist_fail`` showing which SRAM miscompared, and both hold until the
-next start or reset. The test leaves every library word zero.
+down (r1, w0); up (r0). The test leaves every library word zero.
 
-The ingress can still take a beat at each of the two edges after the one that
-samples ``mbist_start``. From the third edge on, ``s_axis_tready`` is low
-until ``mbist_done`` rises. The test itself waits until the library is idle,
-so a load always goes first when the two meet:
+A test starts at each rising edge of ``mbist_start``, that is, where the pin
+is sampled low at one edge of ``clk`` and high at the next. Holding the pin
+high therefore starts one test, and a rising edge during a test starts it
+again from the beginning. A start clears ``mbist_done`` and ``mbist_fail`` at
+the next edge. When the test ends, ``mbist_done`` rises with ``mbist_fail``
+showing which SRAM miscompared, and both hold until the next start or reset.
+A restart drops the end of the test it cuts, so ``mbist_done`` rises only
+when the restarted test ends.
 
-* A load that is running when ``mbist_start`` is sampled, or whose command is
-  taken at one of the next two edges, reads its set as the library stood
-  before the test. The test starts after the load's last library read.
+``mbist_done`` rises within 6,000 cycles of the edge that samples the start,
+plus the cycles in which the array is frozen before the test begins. The
+extra term comes from a load that goes first (see below). It makes no library
+read while the array is frozen, so the test cannot begin while a low
+``m_axis_tready`` holds the array frozen.
+
+``mbist_start`` must stay low for the first 6 cycles after ``rst_n`` rises.
+The test is still in reset at the first three edges, so a start there can be
+lost, and ``mbist_done`` then never rises.
+
+Outside a test, the ingress can still take a beat at each of the two edges
+after the one that samples a start. From the third edge on,
+``s_axis_tready`` is low until ``mbist_done`` rises. The test itself waits
+until the library is idle, so a load always goes first when the two meet:
+
+* A load that is running or waiting in the ingress when the start is sampled,
+  or whose command is taken at one of the next two edges, reads its set as
+  the library stood before the test. The test starts after the last library
+  read of these loads.
 * A load command taken after the test reads the cleared library, so that
   slot loads as idle PEs.
 
-For example, with ``mbist_start`` high at edge 0 and a load command taken at
-edge 1, the slot receives the set that was written before the test, and
-``mbist_done`` rises once the load and then the test have finished.
+For example, with ``mbist_start`` low at edge -1 and high at edge 0, and a
+load command taken at edge 1, the slot receives the set that was written
+before the test, and ``mbist_done`` rises once the load and then the test
+have finished.
 
-A library write packet must not be in progress when ``mbist_start`` is
-sampled, and none may start at the two edges after it.
+A library write packet must not be in progress when a start is sampled, and
+none may start at the two edges after it.
 
 Tile pins
 ---------
@@ -462,7 +506,7 @@ Pin                            Dir   Description
 ``ctl_swap``                   in    Swap request
 ``ctl_slot[2:0]``              in    Slot of the swap
 ``ctl_active``                 in    The tile's mask bit for the swap
-``ctl_drained``                out   No valid word inside the tile
+``ctl_drained``                out   No valid word inside the tile, no overrun waiting
 ``ctl_error[1:0]``             out   Overruns and pair errors of the four PEs
 ``noc_in[143:0]``              in    NoC slice of the tile's column
 ``noc_out[143:0]``             out   The same slice, one register later
@@ -627,12 +671,17 @@ as described under Processing element.
 Status
 ~~~~~~
 
+``ctl_error`` reports overruns (bit 0) and pair errors (bit 1) of the four
+PEs, and it stays 0 as long as none has occurred since the reset. Bit 0 is
+high at one edge for each overrun. Up to four PEs can overrun at one edge, so
+the tile queues overruns in a backlog of up to 255 and passes them on one an
+edge. The sticky flags and the overrun count are kept at the top level.
+
 ``ctl_drained`` is high when none of the four PEs holds a valid word in its
-delay lines, FMA stages, switch outputs, pending or result register. It comes
-from a pin register and so follows the PEs one edge late. ``ctl_error``
-reports overruns and pair errors of the four PEs, and it stays 0 as long as
-none has occurred since the reset. The sticky flags and the overrun count
-are kept at the top level.
+delay lines, FMA stages, switch outputs, pending or result register, and the
+overrun backlog is empty. It comes from a pin register and so follows the
+PEs one edge late. After a burst of overruns it can therefore stay low for up
+to about 256 edges after the PEs have drained.
 
 Sequences outside the cluster
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -95,9 +95,16 @@ Tile
 ----
 
 The tile holds PEs in a 2 by 2 block, one NoC slice register and its pin
-registers: reset, the swap, slot and mask bit, the drained flag (an AND of its
-PEs' flags) and the two error flags. Its links face the neighbouring tiles
-straight across the channels, so every tile is identical and placed R0.
+registers: reset, the swap, slot and mask bit, the drained flag and the two
+error flags. Its links face the neighbouring tiles straight across the
+channels, so every tile is identical and placed R0.
+
+Up to four PEs can overrun in one cycle, while the top counts one overrun a
+cycle from each tile. The tile queues its overruns in a backlog of up to 255
+and passes them on one a cycle. The drained flag is the AND of the PEs' flags
+and an empty backlog, which keeps the tile clocked until the last overrun has
+gone. A swap after a stream with overruns can therefore wait up to about 256
+cycles after every PE has drained.
 
 =============== ========= =================================================
 Pins            Edge      Content
@@ -225,10 +232,11 @@ come out level with the top's, on the mean of SS and FF, because the tile
 tree and the top's tree are both made of low-Vt buffers and scale alike.
 On the routed cluster, shared buffers ahead of one root or the other bring
 the two within 10 ps. No buffer is added to a single branch of the tile
-trees. In the top's own tree, registers that come out more than 18 ps
-ahead of the top's mean at SS get a shared delay buffer on their clock
-net. Inside the tile, the NoC slice's gate (ICGx8DC in low Vt) drives the
-NoC registers directly, which gives 38.5 ps from the ``noc_clk`` pin at FF.
+trees. In the top's own tree, the register groups and SRAM clock pins
+that lie more than 14 ps ahead of the top's mean at SS get shared delay
+buffers on their clock net, up to three a net. Inside the tile, the NoC
+slice's gate (ICGx8DC in low Vt) drives the NoC registers directly, which
+gives 38.5 ps from the ``noc_clk`` pin at FF.
 The figures below are those of layouts C43 and T17.
 
 =============================== =========== =================================
