@@ -19,7 +19,9 @@ split, the port registers' clocking, the tile trees' two halves and the
 tile's NoC tree) against the specification, before the first run that
 used it. Cases 58 to 64 came from a reading of the spare-cell plan of
 release 1.5 against the specification and the floorplan scripts, before
-the first run that used it. Each row below gives the failing case, its severity, the fix now in the plan and
+the first run that used it. Cases 65 and 66 are faults of the RTL seen at
+the cluster's ports after release 1.5, each with the test that failed on
+the RTL before its fix. Each row below gives the failing case, its severity, the fix now in the plan and
 the Interface document, and the test or run that covers it. Test names are
 bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
 
@@ -580,3 +582,27 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
      - low
      - Given with ``start``, ``keep``, ``layers`` and ``reason``.
      - None yet
+   * - 65
+     - A source holds a refused library write beat valid while ``rst_n``
+       falls. ``s_axis_tready`` is gated by ``rst_n``, but the ingress sees
+       the reset only three edges later and writes the held beat at each of
+       those edges, past the cut packet into the first row of the next set
+       (wrong sums, no flag).
+     - high
+     - The ingress and egress see their handshakes gated by ``rst_n`` as the
+       ports are, so they act only on transfers the ports show. The words of
+       a cut library write may or may not be written, and every other word
+       keeps its value (Interface document, Resets).
+     - ``resets``: a reset during a library write with the refused beat held
+       for one to four edges, then a load and use of the next set
+   * - 66
+     - A controller raises ``mbist_start`` and polls ``mbist_done``, which
+       still shows the previous result for three edges, or until a load
+       that goes first has read the library. A restart at the last
+       operation of a test let that test's end raise ``mbist_done``.
+     - medium
+     - A start clears ``mbist_done`` and ``mbist_fail`` at the next edge, and
+       a restart drops the last compare and the end of the test it cuts
+       (Interface document, Memory BIST).
+     - ``bist``: tests in a row on an idle library, restarts one to five
+       edges before the end, and starts beside a running and a frozen load

@@ -75,7 +75,9 @@ Port            Requirement
 =============== =================================================================
 ``rst_n``       Asynchronous assertion, low for at least 6 ``clk`` cycles. It is
                 synchronised at the top and forces ``s_axis_tready`` and
-                ``m_axis_tvalid`` low from its first cycle.
+                ``m_axis_tvalid`` low from its first cycle, and the logic
+                behind both ports acts only on transfers they show.
+                ``mbist_start`` must stay low for 6 cycles after it rises.
 ``noc_rst_n``   Synchronous to ``noc_clk``, low for at least 2 cycles. It clears
                 the slice valids only and never stops the core.
 =============== =================================================================
@@ -135,14 +137,16 @@ Memory BIST
 -----------
 
 Raise ``mbist_start`` while no library write packet is in progress, and
-start none in the two cycles after it. A load that is running, or whose
-command is taken in those two cycles, finishes first with the library as it
-stood, and the test then starts (Interface document, Memory BIST). Releases
-1.0 and 1.1 also asked for no load running. The design is unchanged and
-behaved this way before, and release 1.2 writes the rule down and tests it. The test runs March C- on both SRAMs and
-raises ``mbist_done`` within 6,000 cycles (2,565 cycles on the netlist), with
-``mbist_fail[1:0]`` naming the SRAM that miscompared. The test leaves every
-library word zero, so each context set must be written again afterwards.
+start none in the two cycles after it. A load that is running or waiting in
+the ingress, or whose command is taken in those two cycles, finishes first
+with the library as it stood, and the test then starts (Interface document,
+Memory BIST). A start clears ``mbist_done`` and ``mbist_fail`` at the next
+edge, so a controller can poll ``mbist_done`` right after raising the start.
+The test runs March C- on both SRAMs and raises ``mbist_done`` within 6,000
+cycles (2,565 cycles on the netlist), plus any cycles in which the array is
+frozen before the test begins, with ``mbist_fail[1:0]`` naming the SRAM that
+miscompared. The test leaves every library word zero, so each context set
+must be written again afterwards.
 
 Supply
 ------

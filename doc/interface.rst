@@ -450,8 +450,9 @@ read while the array is frozen, so the test cannot begin while a low
 The test is still in reset at the first three edges, so a start there can be
 lost, and ``mbist_done`` then never rises.
 
-Outside a test, the ingress can still take a beat at each of the two edges
-after the one that samples a start. From the third edge on,
+The ingress can still take a beat at each of the two edges after the one
+that samples a start. During a test it is already closed, unless the start
+falls on the test's last operation. From the third edge on,
 ``s_axis_tready`` is low until ``mbist_done`` rises. The test itself waits
 until the library is idle, so a load always goes first when the two meet:
 

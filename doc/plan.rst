@@ -618,9 +618,9 @@ difference. The top synthesized to about 4,200 cells against a plan of
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``03e00b1``. The last changes before it were
-asked for by runs: the freeze request registered beside the egress (the
-placed cluster's one failing path, -409 ps at SS), the egress's own reset
-register, and the egress column masked by the lane's valid (the four-state
-reset check found ``m_axis_tuser`` unknown after reset). From here on an RTL
-change needs a reason from a report, a review or a failing test.
+The RTL is frozen at commit ``d67a850``. Its last change mends two faults
+seen at the cluster's ports, each with a failing test: the ingress and
+egress act only on transfers their ports show, since a beat refused during
+a core reset was written to the library, and a memory-test start clears the
+previous result at the next edge. From here on an RTL change needs a reason
+from a report, a review or a failing test.
