@@ -311,3 +311,32 @@ and ``targets:drc-windows:cluster`` stays in ``signoff/pending``. Seeds
 322 and 323 were stopped before their decks finished, to land the
 release, and are not counted. The list ``runs/drc_windows_cgra_cluster_C48.txt`` holds the
 windows drawn, for the draws that follow.
+
+Release 1.6
+-----------
+
+Release 1.6 keeps the tile T19, whose 64 windows were all drawn in release
+1.5, and lays the cluster out again as C49, so the cluster's count starts
+again. Seeds 301 to 318 ran on C49 from 15:36 to 20:10 UTC, two threads
+each, three to five at a time. From seed 306 on, each draw was stopped once
+its clips were written unless they held at least five windows that no
+earlier draw had, and every seed tried was kept. With the default draws of
+the ``--record`` and release runs::
+
+   cgra_cluster: die 393.930 x 187.110 um, 40 x 19 windows, 660 of 760 drawn (86.8%)
+   PASS cgra_cluster: every clip placed on one window
+
+========= ===================== ===== ============ ================== ===============
+Level     Seeds                 Draws Time each    Stock markers      Windows drawn
+========= ===================== ===== ============ ================== ===============
+Cluster   default (two runs),   20    34 to 49 min 265,560 to         660 of 760
+          301 to 318                               280,719
+========= ===================== ===== ============ ================== ===============
+
+Every draw passed, with no marker outside the stock classes. The two
+default draws drew the same windows, since C49's DEF is the same in both
+builds. The 100 windows not drawn were not checked on C49, so
+``targets:drc-windows:cluster`` stays in ``signoff/pending``.
+``runs/drc_windows_cgra_cluster_C49.txt`` lists the windows drawn. A kept
+draw of seed 319 was still running when the list was written and is not
+counted.
