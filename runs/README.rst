@@ -55,6 +55,7 @@ T19   tile     final, GDS   +51.7 / +100.6            0              +8.9 / +9.7
 C46   cluster  eco, GDS     n/a                       0              n/a             0          0     n/a                  `spare_cells`_
 C47   cluster  eco, GDS     n/a                       0              n/a             0          0     n/a                  `spare_cells`_
 C48   cluster  eco, GDS     +108.9 / +107.7           0              +14.7 / +11.4   0          0     48,425, 66.8%        `spare_cells`_
+C49   cluster  eco, GDS     +108.9 / +92.2            0              +12.7 / +11.3   0          0     48,378, 66.8%        `port_fixes`_
 ===== ======== ============ ========================= ============== ============== ========== ===== ==================== ====================
 
 .. _tile_tree: tile_tree.rst
@@ -92,6 +93,7 @@ C48   cluster  eco, GDS     +108.9 / +107.7           0              +14.7 / +11
 .. _hold_recovery: hold_recovery.rst
 .. _spare_cells: spare_cells.rst
 .. _noc_in_setup: noc_in_setup.rst
+.. _port_fixes: port_fixes.rst
 .. _release_9: release_9.rst
 
 T5 and C5 are the first runs with the tile's M6 straps centred (see the
@@ -139,7 +141,7 @@ credited routing value (after the release run of ``d5cda0f``). `release_8`_ is t
 the final commit ``ddfc10d``, with that check among the own checks.
 
 `releases`_ gathers the targets, release runs and CI times of releases 1.1
-to 1.5.
+to 1.6.
 
 T16 to C43 are the runs of release 1.4 (`hold_recovery`_), which remove the
 causes of hold buffers with the RTL frozen: the tile's hold split by
@@ -157,6 +159,10 @@ of release 1.5. The figures marked n/a were not kept when the next run
 rebuilt the stage; the record gives the skew, power and hold-buffer
 figures that decided each step. `noc_in_setup`_ explains the rise of the
 flat ``noc_in`` setup from C22 to C43.
+
+C49 is the cluster of release 1.6 (`port_fixes`_), laid out again from the
+RTL with the fixes at the ports and the scripts of C48. Its tile is T19,
+whose DEF the RTL change left byte for byte as it was.
 
 T6 and C9 were signed off by ``make signoff`` from a clean checkout
 (`release_1`_); earlier whole runs of the cluster are in

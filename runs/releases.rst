@@ -7,6 +7,8 @@ Releases 1.1 to 1.3 of the cluster are built on the same layouts, T13
 tests. Release 1.4 keeps the RTL and the bench and makes new layouts, T17
 and C43, with fewer hold buffers (`hold_recovery`_). Release 1.5 adds spare
 cells to both levels on new layouts, T19 and C48 (`spare_cells`_).
+Release 1.6 mends two faults of the RTL at the ports and lays the cluster
+out again as C49 on the same tile T19 (`port_fixes`_).
 
 Release 1.1
 -----------
@@ -353,6 +355,8 @@ steps in 1,121 s on ``491d703``, beside the release run.
 .. _spare_cells: spare_cells.rst
 .. _release_9: release_9.rst
 .. _release_10: release_10.rst
+.. _port_fixes: port_fixes.rst
+.. _release_11: release_11.rst
 
 Release 1.5
 -----------
@@ -429,3 +433,78 @@ figures. Its release run, in a clean clone, gave SIGNOFF PASS with
 ``--release`` on the tile (28 items) and the cluster (30 items), with
 every own check passing, in 71 min (`release_10`_). Local CI passed 14 of 14
 steps in 971 s on ``5fbb1c0``, beside the release run.
+
+Release 1.6
+-----------
+
+Release 1.6 changes the RTL for two faults seen at the ports, each with a
+bench test that fails on the RTL before the fix: the ingress and egress act
+only on transfers their ports show, and a memory-test start clears the
+previous result (commit ``d67a850``). The tile kept T19, and the cluster is
+C49, laid out again with C48's scripts (`port_fixes`_). Its targets are
+those of release 1.5, from the ``--record`` runs recorded in commit
+``acc6665`` and their own checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.5 (T19, C48)
+     - 1.6 target
+     - 1.6 (T19, C49)
+   * - Bench tests of the two faults
+     - none
+     - fail before the fix, pass after
+     - ``resets`` and ``bist`` fail on the RTL before ``d67a850`` and pass
+   * - Setup at SS, tile and top (sign-off)
+     - +59.3 and +108.6 ps
+     - at least +25 ps each
+     - +59.3 and +93.0 ps
+   * - Flat setup at SS
+     - +51.7 ps
+     - at least +20 ps
+     - +51.7 ps
+   * - Worst hold at FF, tile, top and flat
+     - +8.2, +10.5, +13.2 ps
+     - at least +5 ps each
+     - +8.2, +10.5, +12.7 ps
+   * - Flat skew and insertion at SS
+     - 65.3 and 533.8 ps
+     - at most 70 and 600 ps
+     - 56.7 and 535.7 ps
+   * - Top-port hold buffers
+     - 1,061 (missed)
+     - below C22's 835
+     - 833
+   * - Neighbouring tile pins at FF, credited
+     - 20.6 ps (missed)
+     - at most 20 ps
+     - 20.7 ps (missed)
+   * - Hold buffers, cluster and neighbour inputs a tile
+     - 7,529 and 138
+     - at most 9,000 and 400
+     - 7,429 and 138
+   * - Full-load standard-cell power
+     - 38.08 mW
+     - at most 38.86 mW and the spares' leakage
+     - 38.06 mW
+   * - Spare groups and reach
+     - 16 a tile, 22 at the top, within 20 um
+     - unchanged
+     - unchanged; worst 18.39 um (tile), 18.17 um (top)
+   * - DRC windows drawn on the layouts
+     - tile 64 of 64, cluster 679 of 760 on C48
+     - tile 64 of 64, cluster 760 of 760
+     - tile 64 of 64 (T19); cluster 660 of 760 on C49 (missed; the draws go on)
+   * - Outlines, pins and pin order
+     - unchanged from 1.4
+     - unchanged
+     - unchanged; channels 10.11 um and empty
+
+The ``--record`` runs on T19 and C49 gave SIGNOFF PASS at both levels, and
+commit ``acc6665`` recorded their figures. Its release run, in a clean
+clone, gave SIGNOFF PASS with ``--release`` on the tile (28 items) and the
+cluster (30 items), with every own check passing, in 92 min
+(`release_11`_). Local CI passed 14 of 14 steps in 1,315 s on ``acc6665``,
+beside the release run and the DRC draws.

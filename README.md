@@ -8,52 +8,54 @@ to nearest even, routes 32-bit words to its neighbours and keeps six
 configuration contexts in flops. A 576-bit NoC bus on its own 1.0 GHz clock
 crosses the cluster with one register in every tile.
 
-![The routed cluster C48: eight tiles in two rows, SRAMs at the west edge](runs/pictures/cgra_cluster_final.png)
+![The routed cluster C49: eight tiles in two rows, SRAMs at the west edge](runs/pictures/cgra_cluster_final.png)
 
 ## Status
 
-Release 1.5 adds spare cells for metal-only ECOs to both levels, on the RTL
-frozen since release 1.1 (commit `03e00b1`) and the locked testbench: 16
-groups of 12 gates, a flop and two tie cells in every tile and 22 at the top, 2,250 cells
-over the cluster, with every flop within 20 um of a complete group
-([runs/spare_cells.rst](runs/spare_cells.rst)). The layouts are T19 (tile)
-and C48 (cluster), with the outline and pins of release 1.4. The tile's
-slot clock gates now come from the plain ICG family, whose clock pin loads
-the free-running tree far less, and the full-load standard-cell power is
-38.08 mW against 38.86 mW in 1.4. The `--record` runs on these layouts
-gave SIGNOFF PASS at both levels. The release run, one `make signoff
-SIGNOFF_ARGS=--release` in a clean clone of commit `5fbb1c0`, rebuilt both
-levels from the RTL to GDS and gave SIGNOFF PASS with `--release` on the
-tile (28 items) and the cluster (30 items), with every own check passing,
-in 71 min ([runs/release_10.rst](runs/release_10.rst)). The history of the
+Release 1.6 mends two faults of the RTL seen at the cluster's ports, each
+with a bench test that fails without the fix (commit `d67a850`,
+[runs/port_fixes.rst](runs/port_fixes.rst)). The ingress and egress now act
+only on transfers their ports show, so a beat refused during a core reset
+is no longer written to the library, and a memory-test start clears
+`mbist_done` and `mbist_fail` at the next edge. The fixes are in the top
+level, so the tile keeps its layout T19 of release 1.5, and the cluster was
+laid out again from the RTL as C49, with the outline, pins and spare cells
+of release 1.5. The `--record` runs on T19 and C49 gave SIGNOFF PASS at
+both levels, and every own check passed. The release run, one `make
+signoff SIGNOFF_ARGS=--release` in a clean clone of commit `acc6665`,
+rebuilt both levels from the RTL to GDS and gave SIGNOFF PASS with
+`--release` on the tile (28 items) and the cluster (30 items), with every
+own check passing, in 92 min ([runs/release_11.rst](runs/release_11.rst)).
+The history of the
 releases, with their targets, runs and CI times, is in
 [runs/releases.rst](runs/releases.rst).
+
+Release 1.5 (T19 and C48) stays buildable from commit `5fbb1c0`. No
+earlier ECO script or metal change is left behind by the new layout: the
+clock ECO stage is part of the flow, and the spares are still unused.
 
 ## Open items
 
 [signoff/pending](signoff/pending) holds no item of sign-off's. It lists
-four targets that the project's own scripts measure and that were missed:
+three targets that the project's own scripts measure and that were missed:
 
-- DRC windows of the cluster on C48 (target: all 760). Sign-off's draws on
-  C48 reached 679 of the 760 windows, all with no marker outside the
-  stock classes. The windows not drawn were not checked on C48. C48's
-  DEF rebuilds byte for byte from its commit and its GDS differs only in
-  header dates, so the draws go on. The tile's
-  draws reached all 64 windows of T19
+- DRC windows of the cluster on C49 (target: all 760). Sign-off's draws on
+  C49 reached 660 of the 760 windows, all with no marker outside the
+  stock classes. The windows not drawn were not checked on C49. C49's DEF
+  rebuilds byte for byte from its commit, so the draws go on. The tile is
+  T19, whose draws reached all 64 of its windows
   ([runs/drc_draws.rst](runs/drc_draws.rst)).
-- Neighbouring tile pins at FF, credited (target: at most 20 ps). C48 has
-  20.6 ps in tile column 1 (C43: 19.2 ps). The north-west branch of the
-  tile tree reaches its pins 2 to 4 ps after the others. It moved when
-  the tile's views changed, and no change aimed at it was run.
-- Top-port hold buffers (release 1.4 target: fewer than C22's 835). C48
-  has 1,061 (C43: 895). The `s_axis_tdata` bits need about six each,
-  because their earliest change is the registers' mean clock and the
-  ingress beat registers sit at that mean. The plain slot gates put the
-  tile registers 17 ps later, the top's mean follows them, and the lift of
-  the top's early register groups moves it further.
+- Neighbouring tile pins at FF, credited (target: at most 20 ps). C49 has
+  20.7 ps in tile column 1 (C48: 20.6 ps, C43: 19.2 ps). The north-west
+  branch of the tile tree reaches its pins 2 to 4 ps after the others. It
+  moved when the tile's views changed, and no change aimed at it was run.
 - Port-visible survivors of the held-out mutant draws of release 1.3: two
   survivors of seed 105 are visible at the cluster's ports, and neither
   has a test, so as not to tune the bench on a held-out draw.
+
+The top-port hold buffers, missed in releases 1.4 and 1.5, came to 833 in
+C49, below C22's 835, so that target is met. The cause of the fall from
+C48's 1,061 was not traced.
 
 Known weaknesses:
 
@@ -68,7 +70,8 @@ Known weaknesses:
   one tile. Cluster 105 number 93 (slot 3 of PE (1,4) takes a slice-1 word
   at every write-back) shows when that slot is swapped out and back while
   another slot's load passes the chain at one of four phases. No bench run
-  reaches either state.
+  reaches either state. These draws were made on the RTL before release
+  1.6 and were not drawn again.
 - The tile unit bench misses tile 106 number 9, which shows at
   `ctl_drained` only after a pairing error.
 - The cluster's held-out survivors were rebuilt from notes, because the
@@ -81,14 +84,20 @@ Known weaknesses:
   points to 20,000 random cycles, and how many follows the speed of the
   host. The project's own proof of the final tile netlist against the RTL
   (`make check-equiv-final`) leaves none open.
-- The flat skew at SS is 65.3 ps against the 70 ps target. The top's
+- `rst_n` reaches the ingress and egress registers directly, as it reaches
+  the ports' handshakes. Sign-off's `crossings` check takes these paths on
+  their written reason and does not verify them. A fall of `rst_n` close
+  to a `clk` edge can leave one beat of the packet it cuts taken at the
+  port and not by the ingress, or the reverse. The bench's `resets` run
+  drops `rst_n` between edges only, so that window is argued, not tested.
+- The flat skew at SS is 56.7 ps against the 70 ps target. The top's
   register tree comes out faster on its long branches once routed than
   the tree builder estimates, and the ECO lifts the register groups and
   SRAM clock pins that lie more than 14 ps ahead of the top's mean. The
-  credited spread of tile pins in a column (20.6 ps) is still inside the
-  23 ps that the hold split leaves it, and C48 has no tile-to-tile hold
+  credited spread of tile pins in a column (20.7 ps) is still inside the
+  23 ps that the hold split leaves it, and C49 has no tile-to-tile hold
   buffer at the top.
-- The NoC inputs still carry 1,522 hold buffers at the top, because their
+- The NoC inputs still carry 1,533 hold buffers at the top, because their
   earliest change counts from the tile's `noc_clk` pin, 38.7 ps ahead of
   the NoC registers at FF.
 - The spares have been placed, tied and checked, but no metal-only change
@@ -99,39 +108,39 @@ Known weaknesses:
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) unless stated, from the `--record` runs of
-release 1.5 (layouts T19 and C48, recorded in commit `5fbb1c0`) and their
+release 1.6 (layouts T19 and C49, recorded in commit `acc6665`) and their
 own checks. "Sign-off" is the `signoff` command; "own" is one of the
 project's scripts under `scripts/`.
 
 | Target | Limit | Tile | Cluster | Source |
 |---|---|---|---|---|
-| Core clock | 1.25 ns, setup slack >= 0 | +59.3 ps | +108.6 ps | sign-off |
-| NoC clock | 1.0 ns | met | met, +103.0 ps flat on `noc_in` ([why it rose in 1.4](runs/noc_in_setup.rst)) | sign-off, own |
+| Core clock | 1.25 ns, setup slack >= 0 | +59.3 ps | +93.0 ps | sign-off |
+| NoC clock | 1.0 ns | met | met, +80.2 ps flat, worst path from `noc_rst_n` (`noc_in`: [see the record](runs/port_fixes.rst)) | sign-off, own |
 | Hold at FF | >= 0 | +8.2 ps | +10.5 ps (func and shift) | sign-off |
-| Flat timing across both levels | setup and hold >= 0 | | +51.7 ps setup SS, +13.2 ps hold FF | own |
+| Flat timing across both levels | setup and hold >= 0 | | +51.7 ps setup SS, +12.7 ps hold FF | own |
 | Port budgets | 450 / 550 ps core, 500 / 450 ps NoC, from the registers | 50% / 65% split, hold split by direction | passes `sdc` | sign-off, own |
-| Core insertion | <= 600 ps | 220 ps mean | 533.8 ps (SS), 307.8 ps (FF) flat | sign-off (tile); own (cluster) |
-| Core skew | <= 100 ps | 32.3 ps | 65.3 ps (SS), 23.7 ps (FF) flat | same |
+| Core insertion | <= 600 ps | 220 ps mean | 535.7 ps (SS), 322.4 ps (FF) flat | sign-off (tile); own (cluster) |
+| Core skew | <= 100 ps | 32.3 ps | 56.7 ps (SS), 38.5 ps (FF) flat | same |
 | Throughput | 32 FMA per cycle | | 32.0 | bench `full_load`, sign-off `goals` |
-| Idle standard-cell power | <= 15% of full load | | 6.2% (2.34 of 38.08 mW) | own, routed netlists |
+| Idle standard-cell power | <= 15% of full load | | 6.1% (2.33 of 38.06 mW) | own, routed netlists |
 | Four tiles without context | <= 58% of full load | | 54.9% | own, routed netlists |
 | NoC idle in the power runs | 0 toggles | | 0 | own |
-| Flops behind a clock gate | >= 92% | | 99.18% (the 150 spare flops count as ungated) | own, final netlists |
+| Flops behind a clock gate | >= 92% | | 99.11% (the 150 spare flops count as ungated) | own, final netlists |
 | SLVT cells | <= 35% | | 3.5% | own, final netlists |
-| Leakage | <= 5% of full load | | 2.94% | own, final netlists |
-| Static drop at `peak`, bumps as sources | 0.4% tile, 2.0% top | 0.17% | 1.21% (VSS), 1.05% (VDD) | sign-off; maps in `runs/pictures` |
+| Leakage | <= 5% of full load | | 2.93% | own, final netlists |
+| Static drop at `peak`, bumps as sources | 0.4% tile, 2.0% top | 0.17% | 1.20% (VSS), 1.05% (VDD) | sign-off; maps in `runs/pictures` |
 | Channels between tiles | <= 12 um, no cells | | 10.11 um, empty | own, final DEF |
 | Tile utilization at the start of placement | 56% | 56.3% with the spares, 55.9% without | | own |
 | Die area | tile 5,560 to 5,800 um2, cluster <= 76,000 um2 | 5,675 um2 | 73,708 um2 | sign-off `goals` |
 | Mutants | 26 of 30, 14 of 20 | 26, 18 | 29, 19 | sign-off |
-| Hold buffers (release targets) | cluster <= 9,000, neighbour inputs <= 400 a tile | 587, 138 on neighbour inputs | 7,529 with eight tiles, 2,833 at the top | own |
-| Neighbouring tile pins at FF, credited | <= 20 ps | | 20.6 ps (missed) | own |
-| Spare cells (release 1.5) | every flop within 20 um of a complete group | 16 groups, worst 18.39 um | 22 groups at the top, worst 17.25 um; 150 in all | own, final DEFs |
-| Full-load standard-cell power (release 1.5) | at most 38.86 mW and the spares' 0.003 mW | | 38.08 mW | own, routed netlists |
+| Hold buffers (release targets) | cluster <= 9,000, neighbour inputs <= 400 a tile | 587, 138 on neighbour inputs | 7,429 with eight tiles, 2,733 at the top, 833 on the top's ports (release 1.4 target: below 835) | own |
+| Neighbouring tile pins at FF, credited | <= 20 ps | | 20.7 ps (missed) | own |
+| Spare cells (release 1.5) | every flop within 20 um of a complete group | 16 groups, worst 18.39 um | 22 groups at the top, worst 18.17 um; 150 in all | own, final DEFs |
+| Full-load standard-cell power (release 1.5) | at most 38.86 mW and the spares' 0.003 mW | | 38.06 mW | own, routed netlists |
 
 The neighbouring-pin figure is judged with the shared part of the tree
 credited, as a hold check between the two tiles sees it. The figure as
-1.0 gave it, without that credit, is 25.1 ps in C48 (23.5 ps in C43).
+1.0 gave it, without that credit, is 25.3 ps in C49 (25.1 ps in C48).
 
 The SRAM figures rest on the kit's typical-only fakeram view, so the power,
 drop and SRAM timing figures are estimates. The power ratios leave the SRAMs'
@@ -190,7 +199,7 @@ platform with its fakeram views under `$FLOW_HOME`.
 | [doc/integration.rst](doc/integration.rst) | What the chip provides around the cluster and what it receives |
 | [flow/README.rst](flow/README.rst) | Layout flow, floorplans, grids, scan and clock trees |
 | [runs/README.rst](runs/README.rst) | Table of layout runs and their records |
-| [runs/releases.rst](runs/releases.rst) | Releases 1.1 to 1.5: targets, release runs and CI times |
+| [runs/releases.rst](runs/releases.rst) | Releases 1.1 to 1.6: targets, release runs and CI times |
 | [tb/README.rst](tb/README.rst) | Testbench runs and what each covers |
 | [scripts/sim/README.rst](scripts/sim/README.rst), [scripts/targets/README.rst](scripts/targets/README.rst) | The project's own checks |
 | [scripts/handoff/README.rst](scripts/handoff/README.rst) | The hand-off's standalone constraints and their test |
