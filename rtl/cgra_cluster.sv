@@ -229,10 +229,17 @@ module cgra_cluster
   // holds no library write or load, so it never meets a library access.
   assign library_idle = ~ingress_ready & ~load_valid & ~write_enable & ~load_reading;
 
+  // rst_n gates the start that the memory test sees, because the synchronised
+  // reset arrives three edges later and a start sampled during the reset
+  // would launch a test that writes the library.
+  logic bist_start;
+
+  assign bist_start = mbist_start & rst_n;
+
   cgra_mbist u_mbist (
     .clk             (clk),
     .rst             (rst),
-    .start           (mbist_start),
+    .start           (bist_start),
     .library_idle    (library_idle),
     .hold            (bist_hold),
     .done            (mbist_done),
