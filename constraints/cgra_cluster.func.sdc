@@ -128,10 +128,11 @@ foreach {chain first last} {4 u_tile_r0_c0 u_tile_r0_c3 9 u_tile_r1_c0 u_tile_r1
 # Asynchronous reset
 # rst_n has no launching clock. It feeds the reset synchroniser and also gates
 # both handshakes directly, at the ports (s_axis_tready, m_axis_tvalid) and in
-# front of the ingress and egress registers. Its paths are bounded to one core
+# front of the ingress and egress registers, and it gates mbist_start in front
+# of the memory test's start register. Its paths are bounded to one core
 # period and have no hold check. A fall close to an edge may be seen at that
 # edge by a port and not by the registers behind it, or the reverse, which can
-# leave one beat of the packet it cuts taken or not. The next edge sees it
-# everywhere.
+# leave one beat of the packet it cuts taken or not, or take a start sampled
+# at that edge, which the reset then cuts. The next edge sees it everywhere.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -123,7 +123,7 @@ foreach {chain first last} {4 u_tile_r0_c0 u_tile_r0_c3 9 u_tile_r1_c0 u_tile_r1
 
 # Asynchronous reset
 # The tester holds rst_n high while shifting, but it still gates both
-# handshakes directly. Its paths are bounded to one shift period, which
+# handshakes and mbist_start directly. Its paths are bounded to one shift period, which
 # leaves the output budget room, and have no hold check.
 set_max_delay $shift_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

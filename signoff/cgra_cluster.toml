@@ -51,6 +51,13 @@ modes = ["func"]
 reason = "rst_n gates the beat that the ingress takes and the pop of the egress at the same edge as it gates the ports' handshakes, so each unit acts only on transfers its port shows (Interface document, Resets). Like the ports, they sample rst_n asynchronously: a fall close to an edge can leave one beat of the packet it cuts taken at one side and not the other, and the synchronised reset clears both units from the third edge on. The bench's resets run holds a refused beat through the reset for one to four edges."
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_mbist.*"]
+modes = ["func"]
+reason = "rst_n gates mbist_start in front of the memory test's start register, so a start sampled while rst_n is low starts nothing (Interface document, Memory BIST). The register samples rst_n asynchronously: a fall close to an edge can take or drop the start sampled at that edge, and a start it takes is one the reset then cuts, since the synchronised reset clears the test from the third edge on. The bench's resets run samples a start at the first edge of a reset with the ingress closed."
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["rst_n"]
 modes = ["func"]
