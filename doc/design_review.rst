@@ -19,7 +19,7 @@ split, the port registers' clocking, the tile trees' two halves and the
 tile's NoC tree) against the specification, before the first run that
 used it. Cases 58 to 64 came from a reading of the spare-cell plan of
 release 1.5 against the specification and the floorplan scripts, before
-the first run that used it. Cases 65 and 66 are faults of the RTL seen at
+the first run that used it. Cases 65 to 67 are faults of the RTL seen at
 the cluster's ports after release 1.5, each with the test that failed on
 the RTL before its fix. Each row below gives the failing case, its severity, the fix now in the plan and
 the Interface document, and the test or run that covers it. Test names are
@@ -606,3 +606,15 @@ bench runs (``+test=NAME``) and model cases (``tests/cases/NAME``).
        (Interface document, Memory BIST).
      - ``bist``: tests in a row on an idle library, restarts one to five
        edges before the end, and starts beside a running and a frozen load
+   * - 67
+     - ``mbist_start`` is sampled high at the first edge after ``rst_n``
+       falls while the ingress is closed. The test launches before the
+       synchronised reset arrives and clears row 0 of both SRAMs, which
+       holds slices 0 and 1 of PE column 0 of set 0 (wrong sums, no flag).
+     - high
+     - The memory test sees ``mbist_start`` gated by ``rst_n``, so a start
+       sampled while ``rst_n`` is low starts nothing (Interface document,
+       Memory BIST).
+     - ``resets``: a start at the first edge of the reset with the array
+       frozen, behind a swap that waits for its drain, and with the ingress
+       open, then a load and use of set 0

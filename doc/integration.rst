@@ -78,7 +78,8 @@ Port            Requirement
                 synchronised at the top and forces ``s_axis_tready`` and
                 ``m_axis_tvalid`` low from its first cycle, and the logic
                 behind both ports acts only on transfers they show.
-                ``mbist_start`` must stay low for 6 cycles after it rises.
+                ``mbist_start`` is ignored while ``rst_n`` is low, and must
+                stay low for 6 cycles after it rises.
 ``noc_rst_n``   Synchronous to ``noc_clk``, low for at least 2 cycles. It clears
                 the slice valids only and never stops the core.
 =============== =================================================================

@@ -446,9 +446,10 @@ extra term comes from a load that goes first (see below). It makes no library
 read while the array is frozen, so the test cannot begin while a low
 ``m_axis_tready`` holds the array frozen.
 
-``mbist_start`` must stay low for the first 6 cycles after ``rst_n`` rises.
-The test is still in reset at the first three edges, so a start there can be
-lost, and ``mbist_done`` then never rises.
+``mbist_start`` is ignored while ``rst_n`` is low. It must stay low for the
+first 6 cycles after ``rst_n`` rises. The test is still in reset at the first
+three edges, so a start there can be lost, and ``mbist_done`` then never
+rises.
 
 The ingress can still take a beat at each of the two edges after the one
 that samples a start. During a test it is already closed, unless the start

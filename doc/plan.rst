@@ -618,9 +618,9 @@ difference. The top synthesized to about 4,200 cells against a plan of
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``d67a850``. Its last change mends two faults
-seen at the cluster's ports, each with a failing test: the ingress and
-egress act only on transfers their ports show, since a beat refused during
-a core reset was written to the library, and a memory-test start clears the
+The RTL is frozen at commit ``9d82220``. In it ``rst_n`` gates the
+handshakes that the ingress and egress act on and the start that the
+memory test sees, as it gates the ports, so nothing behind the core ports
+acts on an input while ``rst_n`` is low. A memory-test start clears the
 previous result at the next edge. From here on an RTL change needs a reason
 from a report, a review or a failing test.
