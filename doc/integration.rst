@@ -6,15 +6,14 @@ hardened tiles and two library SRAMs inside. The chip provides two clocks,
 two resets, the scan and test pins, a bump array for the supply and the
 NoC bus above and below the macro. ``make handoff`` builds everything the
 chip receives from the build of a release run (see Hand-off views below).
-Release 1.6 is the layouts T19 (tile) and C49 (cluster), with the outline,
-pins and spare cells of release 1.5 (see Spare cells below). Its RTL
-mends two faults at the ports: the ingress and egress act only on
-transfers their ports show, and a memory-test start clears the previous
-result (see Resets and Memory BIST below). Its hand-off is made from the
-build of its release run (commit ``acc6665``,
-``runs/release_11.rst``). At the macro's edge it changes
-the timing views only. Release 1.5 (T19 and C48) stays buildable from
-commit ``5fbb1c0``, release 1.4 (T17 and C43) from commit ``491d703``,
+Release 1.7 is the layouts T19 (tile) and C50 (cluster), with the outline,
+pins and spare cells of release 1.5 (see Spare cells below). In its RTL
+``rst_n`` gates every core input that the logic acts on, so
+``mbist_start`` is ignored while ``rst_n`` is low (see Resets below). Its
+hand-off is made from the build of its release run (commit ``1697e2a``,
+``runs/release_12.rst``). At the macro's edge it changes the timing views
+only. Release 1.6 (T19 and C49) stays buildable from commit ``acc6665``,
+release 1.5 (T19 and C48) from commit ``5fbb1c0``, release 1.4 (T17 and C43) from commit ``491d703``,
 releases 1.1 to 1.3 (T13 and C22) from commit ``ddfc10d``, and release
 1.0 (T9 and C14) from commit ``ab0addc``; it differs at the macro's edge
 only in the place of ``noc_clk``, which moved from the north edge to the west edge.
@@ -31,10 +30,10 @@ Port            Edge         Requirement
 
 The two clocks are asynchronous to each other, and no signal crosses
 between them. Both must run while their reset is asserted. The macro holds
-its own trees: at SS the core clock reaches the registers 479 ps (earliest
-top register) to 536 ps (latest tile register) after the ``clk`` pin, and
-the NoC clock reaches the tiles' NoC registers at 315 to 351 ps (layouts
-C49 and T19). Release 1.1
+its own trees: at SS the core clock reaches the registers 468 ps (earliest
+top register) to 532 ps (latest tile register) after the ``clk`` pin, and
+the NoC clock reaches the tiles' NoC registers at 317 to 352 ps (layouts
+C50 and T19). Release 1.1
 moved ``noc_clk`` from the middle of the north edge to the west edge,
 beside ``clk``.
 
@@ -104,7 +103,7 @@ Chain     Registers                      Clock       In       Out
 
 The chains through a tile row pass its four tiles from west to east (966,
 966, 966 and 963 registers a tile for chains 0 to 3, 145 for the NoC
-chain). Chain 10 holds 557 registers and chain 11 holds 1,322 (C49). Shift ports
+chain). Chain 10 holds 557 registers and chain 11 holds 1,322 (C50). Shift ports
 have 4 ns of budget at each end.
 
 Spare cells
