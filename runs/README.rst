@@ -56,6 +56,7 @@ C46   cluster  eco, GDS     n/a                       0              n/a        
 C47   cluster  eco, GDS     n/a                       0              n/a             0          0     n/a                  `spare_cells`_
 C48   cluster  eco, GDS     +108.9 / +107.7           0              +14.7 / +11.4   0          0     48,425, 66.8%        `spare_cells`_
 C49   cluster  eco, GDS     +108.9 / +92.2            0              +12.7 / +11.3   0          0     48,378, 66.8%        `port_fixes`_
+C50   cluster  eco, GDS     +83.9 / +69.4             0              +15.3 / +11.3   0          0     48,373, 66.8%        `start_in_reset`_
 ===== ======== ============ ========================= ============== ============== ========== ===== ==================== ====================
 
 .. _tile_tree: tile_tree.rst
@@ -94,6 +95,8 @@ C49   cluster  eco, GDS     +108.9 / +92.2            0              +12.7 / +11
 .. _spare_cells: spare_cells.rst
 .. _noc_in_setup: noc_in_setup.rst
 .. _port_fixes: port_fixes.rst
+.. _start_in_reset: start_in_reset.rst
+.. _release_12: release_12.rst
 .. _release_9: release_9.rst
 
 T5 and C5 are the first runs with the tile's M6 straps centred (see the
@@ -162,7 +165,10 @@ flat ``noc_in`` setup from C22 to C43.
 
 C49 is the cluster of release 1.6 (`port_fixes`_), laid out again from the
 RTL with the fixes at the ports and the scripts of C48. Its tile is T19,
-whose DEF the RTL change left byte for byte as it was.
+whose DEF the RTL change left byte for byte as it was. C50 is the cluster
+of release 1.7 (`start_in_reset`_), laid out again in the same way for the
+gated memory-test start, on the same T19. Its release run is `release_12`_,
+and its DRC draws are in `drc_draws`_ (section for release 1.7).
 
 T6 and C9 were signed off by ``make signoff`` from a clean checkout
 (`release_1`_); earlier whole runs of the cluster are in

@@ -340,3 +340,33 @@ builds. The 100 windows not drawn were not checked on C49, so
 ``runs/drc_windows_cgra_cluster_C49.txt`` lists the windows drawn. A kept
 draw of seed 319 was still running when the list was written and is not
 counted.
+
+Release 1.7
+-----------
+
+Release 1.7 keeps the tile T19 and lays the cluster out again as C50, so
+the cluster's count starts again. The seeded draws ran on C50 from 21:33
+to 02:00 UTC, two threads each, three to six at a time, beside the
+``--record`` and release runs. Seeds 302 to 318 went first, in the order
+that covered most of C49's undrawn windows, since the same seed drew
+nearly the same windows there (148 of seed 301's 152). Each draw was
+stopped once its 152 clips were written unless they held at least ten
+windows that no earlier draw had, and from 00:41 on at least five. Seeds
+323, 329 to 331, 334, 361 and 402 to 409 were stopped that way and are not
+counted. With the default draws of the ``--record`` and release runs::
+
+   cgra_cluster: die 393.930 x 187.110 um, 40 x 19 windows, 721 of 760 drawn (94.9%)
+   PASS cgra_cluster: every clip placed on one window
+
+========= ===================== ===== ============ ================== ===============
+Level     Seeds                 Draws Time each    Stock markers      Windows drawn
+========= ===================== ===== ============ ================== ===============
+Cluster   default (two runs),   26    31 to 41 min 263,569 to         721 of 760
+          24 seeds                                 277,618
+========= ===================== ===== ============ ================== ===============
+
+The 24 seeds are 301, 302, 306, 307, 309 to 312, 316, 318, 320 to 322, 324
+to 328, 332, 333, 335, 362, 363 and 401. Every draw passed, with no marker
+outside the stock classes. The 39 windows not drawn were not checked on
+C50, so ``targets:drc-windows:cluster`` stays in ``signoff/pending``.
+``runs/drc_windows_cgra_cluster_C50.txt`` lists the windows drawn.

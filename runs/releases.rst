@@ -8,7 +8,9 @@ tests. Release 1.4 keeps the RTL and the bench and makes new layouts, T17
 and C43, with fewer hold buffers (`hold_recovery`_). Release 1.5 adds spare
 cells to both levels on new layouts, T19 and C48 (`spare_cells`_).
 Release 1.6 mends two faults of the RTL at the ports and lays the cluster
-out again as C49 on the same tile T19 (`port_fixes`_).
+out again as C49 on the same tile T19 (`port_fixes`_). Release 1.7 gates
+the memory-test start with ``rst_n`` and lays the cluster out again as C50
+(`start_in_reset`_).
 
 Release 1.1
 -----------
@@ -508,3 +510,82 @@ clone, gave SIGNOFF PASS with ``--release`` on the tile (28 items) and the
 cluster (30 items), with every own check passing, in 92 min
 (`release_11`_). Local CI passed 14 of 14 steps in 1,315 s on ``acc6665``,
 beside the release run and the DRC draws.
+
+Release 1.7
+-----------
+
+Release 1.7 changes the RTL for one fault at the memory-test start, with a
+bench test that fails on the RTL before the fix: a start sampled while
+``rst_n`` is low now starts nothing (commit ``9d82220``). The tile kept
+T19, and the cluster is C50, laid out again with C49's scripts
+(`start_in_reset`_). Its targets are those of release 1.6, from the
+``--record`` runs recorded in commit ``1697e2a`` and their own checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.6 (T19, C49)
+     - 1.7 target
+     - 1.7 (T19, C50)
+   * - Bench test of the fault
+     - none
+     - fails before the fix, passes after
+     - ``resets`` fails on the RTL before ``9d82220`` and passes
+   * - Setup at SS, tile and top (sign-off)
+     - +59.3 and +93.0 ps
+     - at least +25 ps each
+     - +59.3 and +60.0 ps (top worse)
+   * - Flat setup at SS
+     - +51.7 ps
+     - at least +20 ps
+     - +51.7 ps
+   * - Worst hold at FF, tile, top and flat
+     - +8.2, +10.5, +12.7 ps
+     - at least +5 ps each
+     - +8.2, +10.4, +13.2 ps (top 0.1 ps worse)
+   * - Flat skew and insertion at SS
+     - 56.7 and 535.7 ps
+     - at most 70 and 600 ps
+     - 64.1 (worse) and 532.2 ps
+   * - Top-port hold buffers
+     - 833
+     - below C22's 835
+     - 852 (missed)
+   * - Neighbouring tile pins at FF, credited
+     - 20.7 ps (missed)
+     - at most 20 ps
+     - 18.6 ps
+   * - Hold buffers, cluster and neighbour inputs a tile
+     - 7,429 and 138
+     - at most 9,000 and 400
+     - 7,453 (worse) and 138
+   * - Full-load standard-cell power
+     - 38.06 mW
+     - at most 38.86 mW and the spares' leakage
+     - 38.07 mW
+   * - Spare groups and reach
+     - 16 a tile, 22 at the top, within 20 um
+     - unchanged
+     - unchanged; worst 18.39 um (tile), 18.44 um (top, worse)
+   * - DRC windows drawn on the layouts
+     - tile 64 of 64, cluster 660 of 760 on C49
+     - tile 64 of 64, cluster 760 of 760
+     - tile 64 of 64 (T19); cluster 721 of 760 on C50 (missed)
+   * - Outlines, pins and pin order
+     - unchanged from 1.4
+     - unchanged
+     - unchanged; channels 10.11 um and empty
+
+The ``--record`` runs on T19 and C50 gave SIGNOFF PASS at both levels, and
+commit ``1697e2a`` recorded their figures. Its release run, in a clean
+clone, gave SIGNOFF PASS with ``--release`` on the tile (28 items) and the
+cluster (30 items), with every own check passing, in 79 min
+(`release_12`_). Local CI passed 14 of 14 steps in 1,071 s on ``1697e2a``,
+beside the release run and the DRC draws. The figures marked worse moved
+with C50's new placement and stay inside their targets. The top-port hold
+buffers miss theirs again, as C43 and C48 did.
+
+.. _start_in_reset: start_in_reset.rst
+.. _release_12: release_12.rst

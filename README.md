@@ -8,54 +8,62 @@ to nearest even, routes 32-bit words to its neighbours and keeps six
 configuration contexts in flops. A 576-bit NoC bus on its own 1.0 GHz clock
 crosses the cluster with one register in every tile.
 
-![The routed cluster C49: eight tiles in two rows, SRAMs at the west edge](runs/pictures/cgra_cluster_final.png)
+![The routed cluster C50: eight tiles in two rows, SRAMs at the west edge](runs/pictures/cgra_cluster_final.png)
 
 ## Status
 
-Release 1.6 mends two faults of the RTL seen at the cluster's ports, each
-with a bench test that fails without the fix (commit `d67a850`,
-[runs/port_fixes.rst](runs/port_fixes.rst)). The ingress and egress now act
-only on transfers their ports show, so a beat refused during a core reset
-is no longer written to the library, and a memory-test start clears
-`mbist_done` and `mbist_fail` at the next edge. The fixes are in the top
-level, so the tile keeps its layout T19 of release 1.5, and the cluster was
-laid out again from the RTL as C49, with the outline, pins and spare cells
-of release 1.5. The `--record` runs on T19 and C49 gave SIGNOFF PASS at
-both levels, and every own check passed. The release run, one `make
-signoff SIGNOFF_ARGS=--release` in a clean clone of commit `acc6665`,
-rebuilt both levels from the RTL to GDS and gave SIGNOFF PASS with
-`--release` on the tile (28 items) and the cluster (30 items), with every
-own check passing, in 92 min ([runs/release_11.rst](runs/release_11.rst)).
-The history of the
-releases, with their targets, runs and CI times, is in
+Release 1.7 mends one fault of the RTL at the memory-test start, with a
+bench test that fails without the fix (commit `9d82220`,
+[runs/start_in_reset.rst](runs/start_in_reset.rst)). A start on
+`mbist_start` sampled while `rst_n` is low now starts nothing, so it can
+no longer launch a test that clears library words as the reset arrives.
+The fix is in the top level, so the tile keeps its layout T19 and the
+cluster was laid out again from the RTL as C50, with C49's scripts and the
+outline, pins and spare cells of release 1.5. The `--record` runs on T19
+and C50 gave SIGNOFF PASS at both levels, and every own check passed.
+The release run, one `make signoff SIGNOFF_ARGS=--release` in a clean clone
+of commit `1697e2a`, rebuilt both levels from the RTL to GDS and gave
+SIGNOFF PASS with `--release` on the tile (28 items) and the cluster (30
+items), with every own check passing, in 79 min
+([runs/release_12.rst](runs/release_12.rst)).
+The history of the releases, with their targets, runs and CI times, is in
 [runs/releases.rst](runs/releases.rst).
 
-Release 1.5 (T19 and C48) stays buildable from commit `5fbb1c0`. No
-earlier ECO script or metal change is left behind by the new layout: the
-clock ECO stage is part of the flow, and the spares are still unused.
+Release 1.6 (T19 and C49) stays buildable from commit `acc6665`, and
+release 1.5 (T19 and C48) from commit `5fbb1c0`. No earlier ECO script or
+metal change is left behind by the new layout: the clock ECO stage is part
+of the flow, and the spares are still unused.
 
 ## Open items
 
 [signoff/pending](signoff/pending) holds no item of sign-off's. It lists
 three targets that the project's own scripts measure and that were missed:
 
-- DRC windows of the cluster on C49 (target: all 760). Sign-off's draws on
-  C49 reached 660 of the 760 windows, all with no marker outside the
-  stock classes. The windows not drawn were not checked on C49. C49's DEF
-  rebuilds byte for byte from its commit, so the draws go on. The tile is
-  T19, whose draws reached all 64 of its windows
+- DRC windows of the cluster on C50 (target: all 760). Sign-off's draws on
+  C50 reached 721 of the 760 windows, all with no marker outside the
+  stock classes. The 39 windows not drawn were not checked on C50.
+  The tile is T19, whose draws reached all 64 of its windows
   ([runs/drc_draws.rst](runs/drc_draws.rst)).
-- Neighbouring tile pins at FF, credited (target: at most 20 ps). C49 has
-  20.7 ps in tile column 1 (C48: 20.6 ps, C43: 19.2 ps). The north-west
-  branch of the tile tree reaches its pins 2 to 4 ps after the others. It
-  moved when the tile's views changed, and no change aimed at it was run.
+- Top-port hold buffers (release 1.4 target: below C22's 835). C50 has 852,
+  793 of them on the `s_axis_tdata` bits. C49 had 833 and met the target.
+  C50 differs from C49 only by the top's placement and routing that the
+  RTL change set off, and no change aimed at these buffers was run.
 - Port-visible survivors of the held-out mutant draws of release 1.3: two
   survivors of seed 105 are visible at the cluster's ports, and neither
   has a test, so as not to tune the bench on a held-out draw.
 
-The top-port hold buffers, missed in releases 1.4 and 1.5, came to 833 in
-C49, below C22's 835, so that target is met. The cause of the fall from
-C48's 1,061 was not traced.
+The neighbouring tile pins at FF, missed in releases 1.5 and 1.6, come to
+18.6 ps credited in C50 against the 20 ps target, so that target is met.
+The new placement made several other figures worse, each still inside
+its limit: top setup at SS (+60.0 ps, C49 +93.0), top hold at FF (+10.4
+ps, C49 +10.5), the flat `noc_clk` group (+57.3 ps, C49 +80.2) and
+`noc_in` (+96.3 ps, C49 +99.9), flat skew at SS (64.1 ps, C49 56.7), hold
+buffers at the top (2,757, C49 2,733) and over the cluster (7,453, C49
+7,429),
+the idle share (6.3%, C49 6.1%), full-load power (38.07 mW, C49 38.06),
+the VDD drop at the top (1.06%, C49 1.05%) and the worst spare reach at
+the top (18.44 um, C49 18.17). The record gives every figure of both
+layouts.
 
 Known weaknesses:
 
@@ -84,20 +92,23 @@ Known weaknesses:
   points to 20,000 random cycles, and how many follows the speed of the
   host. The project's own proof of the final tile netlist against the RTL
   (`make check-equiv-final`) leaves none open.
-- `rst_n` reaches the ingress and egress registers directly, as it reaches
-  the ports' handshakes. Sign-off's `crossings` check takes these paths on
-  their written reason and does not verify them. A fall of `rst_n` close
-  to a `clk` edge can leave one beat of the packet it cuts taken at the
-  port and not by the ingress, or the reverse. The bench's `resets` run
-  drops `rst_n` between edges only, so that window is argued, not tested.
-- The flat skew at SS is 56.7 ps against the 70 ps target. The top's
+- `rst_n` reaches the ingress and egress registers and the memory test's
+  start register directly, as it reaches the ports' handshakes. Sign-off's
+  `crossings` check takes these paths on their written reason and does
+  not verify them. A fall of `rst_n` close to a `clk` edge can leave one
+  beat of the packet it cuts taken at the port and not by the ingress, or
+  the reverse, and can take or drop a start sampled at that edge, which
+  the reset then cuts. The bench's `resets` run drops `rst_n` between
+  edges only, so that window is argued, not tested. It samples a start in
+  a reset only at the first edge, at one phase of `rst_n` a seed.
+- The flat skew at SS is 64.1 ps against the 70 ps target. The top's
   register tree comes out faster on its long branches once routed than
   the tree builder estimates, and the ECO lifts the register groups and
   SRAM clock pins that lie more than 14 ps ahead of the top's mean. The
-  credited spread of tile pins in a column (20.7 ps) is still inside the
-  23 ps that the hold split leaves it, and C49 has no tile-to-tile hold
-  buffer at the top.
-- The NoC inputs still carry 1,533 hold buffers at the top, because their
+  credited spread of tile pins in a column (18.6 ps) is inside the 23 ps
+  that the hold split leaves it, and C50 has no tile-to-tile hold buffer
+  at the top.
+- The NoC inputs still carry 1,527 hold buffers at the top, because their
   earliest change counts from the tile's `noc_clk` pin, 38.7 ps ahead of
   the NoC registers at FF.
 - The spares have been placed, tied and checked, but no metal-only change
@@ -108,39 +119,39 @@ Known weaknesses:
 ## Targets and results
 
 Figures at SS (0.63 V, 100 C) unless stated, from the `--record` runs of
-release 1.6 (layouts T19 and C49, recorded in commit `acc6665`) and their
+release 1.7 (layouts T19 and C50, recorded in commit `1697e2a`) and their
 own checks. "Sign-off" is the `signoff` command; "own" is one of the
 project's scripts under `scripts/`.
 
 | Target | Limit | Tile | Cluster | Source |
 |---|---|---|---|---|
-| Core clock | 1.25 ns, setup slack >= 0 | +59.3 ps | +93.0 ps | sign-off |
-| NoC clock | 1.0 ns | met | met, +80.2 ps flat, worst path from `noc_rst_n` (`noc_in`: [see the record](runs/port_fixes.rst)) | sign-off, own |
-| Hold at FF | >= 0 | +8.2 ps | +10.5 ps (func and shift) | sign-off |
-| Flat timing across both levels | setup and hold >= 0 | | +51.7 ps setup SS, +12.7 ps hold FF | own |
+| Core clock | 1.25 ns, setup slack >= 0 | +59.3 ps | +60.0 ps (worst of both clocks, from `noc_rst_n`) | sign-off |
+| NoC clock | 1.0 ns | met | met, +57.3 ps flat, worst path from `noc_rst_n` (`noc_in`: [see the record](runs/start_in_reset.rst)) | sign-off, own |
+| Hold at FF | >= 0 | +8.2 ps | +10.4 ps (func and shift) | sign-off |
+| Flat timing across both levels | setup and hold >= 0 | | +51.7 ps setup SS, +13.2 ps hold FF | own |
 | Port budgets | 450 / 550 ps core, 500 / 450 ps NoC, from the registers | 50% / 65% split, hold split by direction | passes `sdc` | sign-off, own |
-| Core insertion | <= 600 ps | 220 ps mean | 535.7 ps (SS), 322.4 ps (FF) flat | sign-off (tile); own (cluster) |
-| Core skew | <= 100 ps | 32.3 ps | 56.7 ps (SS), 38.5 ps (FF) flat | same |
+| Core insertion | <= 600 ps | 220 ps mean | 532.2 ps (SS), 311.1 ps (FF) flat | sign-off (tile); own (cluster) |
+| Core skew | <= 100 ps | 32.3 ps | 64.1 ps (SS), 27.7 ps (FF) flat | same |
 | Throughput | 32 FMA per cycle | | 32.0 | bench `full_load`, sign-off `goals` |
-| Idle standard-cell power | <= 15% of full load | | 6.1% (2.33 of 38.06 mW) | own, routed netlists |
+| Idle standard-cell power | <= 15% of full load | | 6.3% (2.38 of 38.07 mW) | own, routed netlists |
 | Four tiles without context | <= 58% of full load | | 54.9% | own, routed netlists |
 | NoC idle in the power runs | 0 toggles | | 0 | own |
 | Flops behind a clock gate | >= 92% | | 99.11% (the 150 spare flops count as ungated) | own, final netlists |
 | SLVT cells | <= 35% | | 3.5% | own, final netlists |
 | Leakage | <= 5% of full load | | 2.93% | own, final netlists |
-| Static drop at `peak`, bumps as sources | 0.4% tile, 2.0% top | 0.17% | 1.20% (VSS), 1.05% (VDD) | sign-off; maps in `runs/pictures` |
+| Static drop at `peak`, bumps as sources | 0.4% tile, 2.0% top | 0.17% | 1.20% (VSS), 1.06% (VDD) | sign-off; maps in `runs/pictures` |
 | Channels between tiles | <= 12 um, no cells | | 10.11 um, empty | own, final DEF |
 | Tile utilization at the start of placement | 56% | 56.3% with the spares, 55.9% without | | own |
 | Die area | tile 5,560 to 5,800 um2, cluster <= 76,000 um2 | 5,675 um2 | 73,708 um2 | sign-off `goals` |
 | Mutants | 26 of 30, 14 of 20 | 26, 18 | 29, 19 | sign-off |
-| Hold buffers (release targets) | cluster <= 9,000, neighbour inputs <= 400 a tile | 587, 138 on neighbour inputs | 7,429 with eight tiles, 2,733 at the top, 833 on the top's ports (release 1.4 target: below 835) | own |
-| Neighbouring tile pins at FF, credited | <= 20 ps | | 20.7 ps (missed) | own |
-| Spare cells (release 1.5) | every flop within 20 um of a complete group | 16 groups, worst 18.39 um | 22 groups at the top, worst 18.17 um; 150 in all | own, final DEFs |
-| Full-load standard-cell power (release 1.5) | at most 38.86 mW and the spares' 0.003 mW | | 38.06 mW | own, routed netlists |
+| Hold buffers (release targets) | cluster <= 9,000, neighbour inputs <= 400 a tile | 587, 138 on neighbour inputs | 7,453 with eight tiles, 2,757 at the top, 852 on the top's ports (release 1.4 target: below 835, missed) | own |
+| Neighbouring tile pins at FF, credited | <= 20 ps | | 18.6 ps | own |
+| Spare cells (release 1.5) | every flop within 20 um of a complete group | 16 groups, worst 18.39 um | 22 groups at the top, worst 18.44 um; 150 in all | own, final DEFs |
+| Full-load standard-cell power (release 1.5) | at most 38.86 mW and the spares' 0.003 mW | | 38.07 mW | own, routed netlists |
 
 The neighbouring-pin figure is judged with the shared part of the tree
 credited, as a hold check between the two tiles sees it. The figure as
-1.0 gave it, without that credit, is 25.3 ps in C49 (25.1 ps in C48).
+1.0 gave it, without that credit, is 23.2 ps in C50 (25.3 ps in C49).
 
 The SRAM figures rest on the kit's typical-only fakeram view, so the power,
 drop and SRAM timing figures are estimates. The power ratios leave the SRAMs'
@@ -199,7 +210,7 @@ platform with its fakeram views under `$FLOW_HOME`.
 | [doc/integration.rst](doc/integration.rst) | What the chip provides around the cluster and what it receives |
 | [flow/README.rst](flow/README.rst) | Layout flow, floorplans, grids, scan and clock trees |
 | [runs/README.rst](runs/README.rst) | Table of layout runs and their records |
-| [runs/releases.rst](runs/releases.rst) | Releases 1.1 to 1.6: targets, release runs and CI times |
+| [runs/releases.rst](runs/releases.rst) | Releases 1.1 to 1.7: targets, release runs and CI times |
 | [tb/README.rst](tb/README.rst) | Testbench runs and what each covers |
 | [scripts/sim/README.rst](scripts/sim/README.rst), [scripts/targets/README.rst](scripts/targets/README.rst) | The project's own checks |
 | [scripts/handoff/README.rst](scripts/handoff/README.rst) | The hand-off's standalone constraints and their test |
