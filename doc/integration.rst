@@ -222,10 +222,10 @@ path gets the slack of the project's own timing, within 1 ps at every mode
 and corner (``make check-handoff-sdc``). An output's delay also holds the
 pessimism that the project's timing credits between its launching register
 and the reference register, so outputs of one budget differ at the cluster
-(by up to 46 ps on C22). Where the cluster is placed as its timing models, no SDC is
-needed for it. The numbers fit only the layouts handed off with them. How
-they are made and checked is described in Standalone constraints of the
-hand-off.
+(by up to 45.9 ps at SS in the hand-off of release 1.7). Where the cluster
+is placed as its timing models, no SDC is needed for it. The numbers fit
+only the layouts handed off with them. How they are made and checked is
+described in Standalone constraints of the hand-off.
 
 Known limits
 ------------
@@ -237,5 +237,3 @@ Known limits
   two in the cluster). One is proved equivalent, one is caught only by the
   tile NoC check of ``make test``, and six are argued unreachable at the
   ports. The testbench README lists them with the reasons.
-- The NoC inputs' setup is the thinnest margin of the cluster (14.7 ps flat
-  at SS), on the path into the NoC slice's clock gate in tile r0_c0.

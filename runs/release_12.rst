@@ -55,7 +55,8 @@ commands left out).
 ``make handoff`` in the same clone wrote 55 files with 54 checksums, and
 ``make check-handoff-sdc`` timed the port paths of the twelve standalone
 SDCs with the hand-off's files alone and found every endpoint within 0.001
-ps of the project's timing (3,366 in the tile, 3,142 in the cluster). The
+ps of the project's timing (3,366 in the tile, 3,142 in the cluster;
+excerpt ``excerpts/release_12_handoff_sdc.txt``). The
 cluster's count rose by one from 3,141, with the new path from ``rst_n``
 into the memory test's start.
 
