@@ -346,27 +346,39 @@ Release 1.7
 
 Release 1.7 keeps the tile T19 and lays the cluster out again as C50, so
 the cluster's count starts again. The seeded draws ran on C50 from 21:33
-to 02:00 UTC, two threads each, three to six at a time, beside the
-``--record`` and release runs. Seeds 302 to 318 went first, in the order
-that covered most of C49's undrawn windows, since the same seed drew
-nearly the same windows there (148 of seed 301's 152). Each draw was
-stopped once its 152 clips were written unless they held at least ten
-windows that no earlier draw had, and from 00:41 on at least five. Seeds
-323, 329 to 331, 334, 361 and 402 to 409 were stopped that way and are not
-counted. With the default draws of the ``--record`` and release runs::
+to 02:00 UTC on 25 and 26 December and from 02:43 to 05:58 UTC on 26
+December, two threads each, three to seven at a time, the first part
+beside the ``--record`` and release runs.
 
-   cgra_cluster: die 393.930 x 187.110 um, 40 x 19 windows, 721 of 760 drawn (94.9%)
+On 25 December seeds 302 to 318 went first, in the order that covered most
+of C49's undrawn windows, since the same seed drew nearly the same windows
+there (148 of seed 301's 152). Each draw was stopped once its 152 clips
+were written unless they held at least ten windows that no earlier draw
+had, and from 00:41 on at least five. That reached 721 windows. On 26
+December seeds 303, 304, 305, 308, 313, 314, 315, 317 and 319, whose C49
+clips held C50's undrawn windows, ran in full, and then seeds from 336 on,
+each stopped once its clips were written unless they held at least one
+window that no kept draw had. Seeds 323, 329 to 331, 334, 340, 343, 348,
+352, 353, 355 to 361, 364, 366, 368 to 371 and 402 to 409 were stopped that
+way and are not counted. With the default draws of the ``--record`` and
+release runs::
+
+   cgra_cluster: die 393.930 x 187.110 um, 40 x 19 windows, 760 of 760 drawn (100.0%)
    PASS cgra_cluster: every clip placed on one window
 
 ========= ===================== ===== ============ ================== ===============
 Level     Seeds                 Draws Time each    Stock markers      Windows drawn
 ========= ===================== ===== ============ ================== ===============
-Cluster   default (two runs),   26    31 to 41 min 263,569 to         721 of 760
-          24 seeds                                 277,618
+Cluster   default (two runs),   51    31 to 44 min 263,569 to         760 of 760
+          49 seeds                                 278,903
 ========= ===================== ===== ============ ================== ===============
 
-The 24 seeds are 301, 302, 306, 307, 309 to 312, 316, 318, 320 to 322, 324
-to 328, 332, 333, 335, 362, 363 and 401. Every draw passed, with no marker
-outside the stock classes. The 39 windows not drawn were not checked on
-C50, so ``targets:drc-windows:cluster`` stays in ``signoff/pending``.
-``runs/drc_windows_cgra_cluster_C50.txt`` lists the windows drawn.
+The 49 seeds are 301 to 322, 324 to 328, 332, 333, 335 to 339, 341, 342,
+344 to 347, 349 to 351, 354, 362, 363, 365, 367 and 401. Every draw
+passed, with no marker outside the stock classes, so the release 1.5
+target of every window drawn is met on C50, and
+``targets:drc-windows:cluster`` left ``signoff/pending``.
+``runs/drc_windows_cgra_cluster_C50.txt`` lists the windows drawn, and
+``scripts/targets/drc_windows.py --all --drawn`` on it passes. Each window
+was drawn by at least one of the 51 draws, and the deck's rules ran on it
+only in the draws that drew it; no single run checked the whole die.

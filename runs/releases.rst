@@ -572,7 +572,7 @@ T19, and the cluster is C50, laid out again with C49's scripts
    * - DRC windows drawn on the layouts
      - tile 64 of 64, cluster 660 of 760 on C49
      - tile 64 of 64, cluster 760 of 760
-     - tile 64 of 64 (T19); cluster 721 of 760 on C50 (missed)
+     - tile 64 of 64 (T19); cluster 760 of 760 on C50 (721 on the night of the release run, the other 39 in 25 later draws)
    * - Outlines, pins and pin order
      - unchanged from 1.4
      - unchanged
@@ -585,7 +585,11 @@ cluster (30 items), with every own check passing, in 79 min
 (`release_12`_). Local CI passed 14 of 14 steps in 1,071 s on ``1697e2a``,
 beside the release run and the DRC draws. The figures marked worse moved
 with C50's new placement and stay inside their targets. The top-port hold
-buffers miss theirs again, as C43 and C48 did.
+buffers miss theirs again, as C43 and C48 did. The cluster's DRC draws on
+C50 stood at 721 of 760 windows when release 1.7 landed; 25 further seeded
+draws on the same layout, every one with no marker outside the stock
+classes, drew the other 39, so that target is met on C50 too
+(``drc_draws.rst``, section Release 1.7).
 
 .. _start_in_reset: start_in_reset.rst
 .. _release_12: release_12.rst

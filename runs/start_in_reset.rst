@@ -166,15 +166,17 @@ DRC draws
 ---------
 
 C50's windows are counted from the start, since the layout is new. With
-the default draws of the ``--record`` and release runs and 24 seeded draws
-(301, 302, 306, 307, 309 to 312, 316, 318, 320 to 322, 324 to 328, 332,
-333, 335, 362, 363 and 401), sign-off's drc check drew 721 of the 760
-windows, every draw with no marker outside the stock classes::
+the default draws of the ``--record`` and release runs and 49 seeded draws
+(301 to 322, 324 to 328, 332, 333, 335 to 339, 341, 342, 344 to 347, 349
+to 351, 354, 362, 363, 365, 367 and 401), sign-off's drc check drew all
+760 windows, every draw with no marker outside the stock classes::
 
-   cgra_cluster: die 393.930 x 187.110 um, 40 x 19 windows, 721 of 760 drawn (94.9%)
+   cgra_cluster: die 393.930 x 187.110 um, 40 x 19 windows, 760 of 760 drawn (100.0%)
    PASS cgra_cluster: every clip placed on one window
 
 ``runs/drc_draws.rst`` gives the draws, and
-``runs/drc_windows_cgra_cluster_C50.txt`` lists the windows. The 39
-windows not drawn were not checked on C50, so the target of 760 is still
-missed, and ``targets:drc-windows:cluster`` stays in ``signoff/pending``.
+``runs/drc_windows_cgra_cluster_C50.txt`` lists the windows. The draws
+that ran beside the ``--record`` and release runs, up to 02:00 UTC on 26
+December, reached 721 windows, and the 25 kept draws from 02:43 UTC the
+other 39, so the target of 760 is met and ``targets:drc-windows:cluster``
+left ``signoff/pending``.

@@ -37,13 +37,8 @@ of the flow, and the spares are still unused.
 ## Open items
 
 [signoff/pending](signoff/pending) holds no item of sign-off's. It lists
-three targets that the project's own scripts measure and that were missed:
+two targets that the project's own scripts measure and that were missed:
 
-- DRC windows of the cluster on C50 (target: all 760). Sign-off's draws on
-  C50 reached 721 of the 760 windows, all with no marker outside the
-  stock classes. The 39 windows not drawn were not checked on C50.
-  The tile is T19, whose draws reached all 64 of its windows
-  ([runs/drc_draws.rst](runs/drc_draws.rst)).
 - Top-port hold buffers (release 1.4 target: below C22's 835). C50 has 852,
   793 of them on the `s_axis_tdata` bits. C49 had 833 and met the target.
   C50 differs from C49 only by the top's placement and routing that the
@@ -54,6 +49,11 @@ three targets that the project's own scripts measure and that were missed:
 
 The neighbouring tile pins at FF, missed in releases 1.5 and 1.6, come to
 18.6 ps credited in C50 against the 20 ps target, so that target is met.
+Sign-off's DRC draws on C50 reached all 760 of the cluster's windows
+(default draws of the `--record` and release runs and 49 seeded draws),
+each with no marker outside the stock classes, so the DRC window target is
+met on C50 as it is on the tile T19 (64 of 64;
+[runs/drc_draws.rst](runs/drc_draws.rst)).
 The new placement made several other figures worse, each still inside
 its limit: top setup at SS (+60.0 ps, C49 +93.0), top hold at FF (+10.4
 ps, C49 +10.5), the flat `noc_clk` group (+57.3 ps, C49 +80.2) and
